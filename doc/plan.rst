@@ -406,3 +406,57 @@ window                            256 bins, 8,192 cycles after a switch
 gain state                        Q12.16, shift k 0 to 15
 coupling limit                    0.875, determinant at least 15360/65536
 ================================  =========================================
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.4:1 with the long side on the east edge,
+sized for 54% utilization of the core by standard cells and macros at the
+floorplan. Every macro pin is on the macro's west edge on M4, and a macro blocks
+M1 to M4 over its whole area. The west part of the core therefore holds two
+macro columns, each a spur table above a context macro. The western column is
+mirrored so that its pins face east, the second is not, and both face a shared
+channel that holds the SRAM access, arbitration and context logic. The bin
+history macros stand in a column in the centre with their pins facing west
+toward the tracker.
+
+=============================  ===========================================
+region, west to east           contents
+=============================  ===========================================
+west edge, south               AXI slave, registers, scan and control pins
+west, two columns and channel  spur tables above contexts, access logic
+centre-west                    tracker window lanes and solve pipeline
+centre                         bin history macros
+centre-east                    channelizer lanes, one band per spur
+east strip                     sample path, phase accumulators, tables and
+                               tone multipliers, next to the sample pins
+=============================  ===========================================
+
+The sample pins are on the east edge in the order of the frozen pin file. The
+AXI, scan, reset and ``aclk`` pins are on the west edge below the macro columns,
+and ``clk`` enters on the north edge. Rows between macros are either at least
+14 um wide or blocked, so that every row has taps.
+
+Power, clock and scan
+---------------------
+
+Signals are routed on M1 to M7, and M8 and M9 carry power only. The grid has
+M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh with the supply pins on
+M9. Macro grids join the macros' M4 pins from M5. The static drop is at most 2%
+on each rail, with each SRAM taken as 3 mW.
+
+``clk`` has one tree, with the SRAM clock pins hung on the register tree, built
+with the wire RC of the layer that carries it. ``aclk`` has its own small tree.
+Clock gates are the kit's ICG cell behind ``spc_clock_gate``, with the test
+enable on ``scan_en``.
+
+Every flip-flop is a scan flip-flop. The kit's scan flop has only an inverted
+output, so the chains invert. Chains 0 to 6 are on ``clk`` and chain 7 on
+``aclk``, and they are stitched by location after global placement. A ``clk``
+chain cannot meet the 890 ps port budget against an 889 ps period, so each
+``scan_out`` is gated by ``scan_en`` and is constant in functional mode, and
+``scan_in`` reaches only scan inputs, whose checks depend on the enable.
+Registers of the synthesizer and tracker that drive more than 16 loads, counted
+through buffers and inverters, are cloned by load count and placement before
+the chains are stitched, so that every clone keeps its scan connection and
+reset.

@@ -1,0 +1,61 @@
+Design review
+=============
+
+The plan was read against the requirements by working concrete cases through it.
+Each row below is a fault that such a case showed, the fix taken into the
+specification, and the bench run (``+test=NAME`` of ``spc_tb``) or flow run
+that covers it. Every finding is rated serious, because each one either loses
+data, stops tracking or misses a bound.
+
+================  ===============================================  =========================================  ==========================================
+finding           failing case                                     fix                                        covered by
+================  ===============================================  =========================================  ==========================================
+DR-1              A one-cycle ``aclk`` strobe is taken twice by    ``aclk`` phase flop sampled on ``clk``,    ``axi`` (odd and even arbitration waits),
+                  ``clk``, and a completion launched on the        level requests taken in the first ``clk``  ``resets`` (each reset in every ``clk``
+                  wrong ``clk`` edge is never seen, so accesses    cycle of an ``aclk`` cycle, events         cycle of a read and a write)
+                  that wait an odd number of cycles hang.          launched one cycle before an ``aclk``
+                                                                   edge and held two cycles.
+DR-2              A sync between a frame's row read and its        Each frame carries its row address and     ``switch_offsets`` (sync at every offset
+                  write-back redirects the write-back to the       writes back to the row it read. Sums are   0 to 31 after a dump), ``resets`` (core
+                  newly armed range's row.                         cleared by a flag at the first new frame.  reset in each cycle of a frame)
+DR-3              Staggered dumps mix bins of two frames in an     Every spur dumps in the same cycle, one    ``pairs`` (pair (0, 2) with spur 1
+                  overlapping pair or add three cycles of          solve slot a cycle, all gains loaded       single at ``SPURS`` = 3, gain latency
+                  latency.                                         together at D + 15 + ``SPURS``.            per spur)
+DR-4              Correcting the gain by the residual window       The history stores bins with the applied   ``converge`` (shift 0 and shift 15
+                  is unstable for shifts 0 to 5.                   tones added back, and the gain moves by    against the model), ``make model``
+                                                                   2^-k of the full-gain error.
+DR-5              A sync one or two cycles after the select        The switch is armed only when the fetch    ``select_timing`` (select write from 8
+                  write takes the switch before the descriptors    is complete, at an edge fixed by the       cycles before to 1 after a sync, with
+                  are fetched, and the new plan is lost.           write's response. Earlier syncs pass.      and without a read-modify-write)
+DR-6              Restarting windows at every sync means the       A sync alone restarts nothing. Only a      ``syncs`` (syncs every 4,096 cycles with
+                  window never fills at a sync period of 8,192.    switch restarts phases and windows.        no switch, then a plan switch)
+DR-7              Three sample-path stages do not fit 889 ps at    Four stages in carry-save form, the        placed timing at SS (``runs/``), stage
+                  SS, and five exceed the latency bound.           phase register a cycle ahead.              balance script after routing
+DR-8              Both spur tables and a context macro do not      Two macro columns, the western one         floorplan check in CI, congestion of
+                  fit on a 180 um west edge.                       mirrored, facing a shared channel.         the first global placement
+DR-9              A ``clk`` chain cannot meet the 890 ps scan      Each ``scan_out`` is gated by              ``signoff`` timing in both modes, scan
+                  port budget against an 889 ps period.           ``scan_en`` and constant in ``func``.      shift simulation
+DR-10             Covariance, reciprocal and quadrant registers    Every synthesizer and tracker register     fanout script after routing
+                  drive 20 to 50 loads.                            over 16 loads is cloned before stitching.
+DR-11             A frame of the old plan that dumps after a       A frame whose row was read before the      ``switch_offsets``, ``workload``
+                  switch loads its gains over the new range's      switch writes its row but does not load
+                  gains.                                           the synthesizer.
+DR-12             A select of the plan alone loads gains from a    One ``SELECT`` write names plan and        ``holds`` (refused select), ``workload``
+                  stale pending copy, and two writes leave a       range and fetches both. A range equal to
+                  window between them.                             the active one is refused.
+DR-13             The add-back of a spur's own tone disagrees      The partner's applied tone is added back   ``pairs``, ``make model`` (pair
+                  with the pair solve, which settles at 2/3 of     too, rotated by the partner phasor, and    convergence)
+                  the gain at a coupling of 0.5.                   the covariance uses the same phasor.
+DR-14             A 12-bit gain state stops short of the fitted    The gain state keeps 16 fraction bits,     ``converge``, ``make model``
+                  gain by up to 2^(k-1) LSB.                       and the synthesizer gets the rounded
+                                                                   value.
+DR-15             An AXI reset alone during a write-back loses     ``aresetn`` clears only the AXI request,   ``resets`` (``aresetn`` alone during
+                  a bin from the window sums for good.             response and read-modify-write state.      frames and transfers)
+DR-16             An acknowledged AXI write to the previous        Any row read by a frame and not yet        ``holds`` (write to the previous range's
+                  range's row is overwritten by that row's         written back holds AXI writes and range    row during its last frame, reselect)
+                  late write-back.                                 fetches.
+================  ===============================================  =========================================  ==========================================
+
+At ``SPURS`` = 3 only one overlapping pair can exist, so the bench covers DR-3
+with the pair (0, 2). The case of two pairs at four spurs is covered by the
+reference model alone.
