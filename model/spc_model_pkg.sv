@@ -3,7 +3,7 @@ package spc_model_pkg;
     localparam int MAX_SPURS = 4;
     localparam longint RING = 128;
 
-    // arithmetic helpers
+    // arithmetic
     function automatic longint round_shift(longint value, int bits);
         return (value + (longint'(1) << (bits - 1))) >>> bits;
     endfunction
