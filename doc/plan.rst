@@ -145,7 +145,8 @@ Pairs of overlapping spurs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spurs s < p form a pair when both descriptors are enabled, p < ``SPURS``, the
-descriptor of s names p as its valid partner and the descriptor of p names s.
+descriptor of s names p as its partner with the partner-valid bit set, and the
+descriptor of p names s with its partner-valid bit set.
 Every other spur is single. The coupling ``rho`` of a pair is the 12-bit value
 (units of 2^-11) in the descriptor of s, clamped to -1792 to 1792 (0.875). It
 is the window's normalized response at the pair's frequency difference, which
@@ -202,7 +203,7 @@ Window sums and covariance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window sum of each spur is a 24-bit complex number ``S`` kept in the
-active range's context row. Frame n computes::
+active range's context row. Frame n computes, modulo 2^24::
 
     S = S + h - h_old
 
@@ -229,13 +230,16 @@ For a pair, with ``cf`` the normalized covariance in units of 2^-15::
 
 ``det`` is the determinant of the normalized 2x2 system in units of 2^-16 and
 lies between 15360 and 65536. Its reciprocal ``R``, in units of 2^-14, comes
-from a seed table and one Newton-Raphson step::
+from a seed table of 197 entries and one Newton-Raphson step::
 
-    e    = det >> 10                                  (15 to 64)
-    y0   = round_half_away(2^30 / (1024 e + 512))
+    e    = det >> 8                                   (60 to 256)
+    y0   = round_half_away(2^30 / (256 e + 128))
     r    = 2^31 - det y0
-    R    = (y0 r) >>> 30
+    R    = round(y0 r, 30)
 
+The seed is within 0.8% of ``2^30 / det``, so ``R`` is within about 0.01% and
+``R`` is 16384 at ``det`` = 65536. A gain error of the reciprocal biases the
+converged gain by the same fraction, which is why the seed table is this fine.
 For a single spur ``R = 16384`` exactly. The numerators in units of 2^-8 of a
 gain are::
 
@@ -247,7 +251,8 @@ spur has ``num = S``. The estimate of the full gain in units of 2^-16 is::
 
     G = round(num R, 6)
 
-per component.
+per component. The numerators need 28 bits and ``G`` 36 bits, and neither is
+ever truncated.
 
 Gain update
 ~~~~~~~~~~~
@@ -257,13 +262,20 @@ fraction bits (28 bits a component). A frame with n >= 255 whose spur is
 enabled, while tracking is on (``CONTROL.track``), updates it with the shift
 ``k`` of ``CONTROL.shift``::
 
-    g = sat(g + ((G - g) >>> k), 28)      clamped to -2048.0 .. 2047.0
+    g = min(max(g + ((G - g) >>> k), -2048 * 2^16), 2047 * 2^16)
 
 The clamp keeps the applied value within 12 bits. With 16 fraction bits and k
 at most 15 the state converges to within half an LSB of ``G`` for every k, and
-the loop is stable for every k. The applied gain is ``round(g, 16)``, which is
-what the synthesizer receives and what the add-back uses. A frame that does not
-update leaves ``g`` as read.
+the loop is stable for every k. A frame that does not update leaves ``g`` as
+read.
+
+The applied gain is ``sat(round(g, 16), 12)``, which is what the synthesizer
+receives and what the add-back uses. The row is the master copy of every gain,
+so every frame that is not cancelled and has not been overtaken by a switch
+loads the applied gains of all spurs, updated or not, and zero for a disabled
+spur. A gain that software writes into the active row therefore reaches the
+synthesizer at the next frame, which also serves to set gains by hand while
+tracking is off.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -292,7 +304,8 @@ synthesizer 18 cycles after the dump, within the bound of 23, and they are used
 from pair D + 17 on. That offset is why the add-back's gain change falls at pair
 offset ``c = 21 + SPURS`` of a bin.
 
-All gains of a frame are loaded together. A bin that holds pairs from both
+All gains of a frame are loaded together. A frame whose row was read before a
+switch takes effect never loads its gains after it. A bin that holds pairs from both
 sides of a switch is cancelled. If its frame has already read its row, the row
 is not written back and its hold (see below) is released at the switch. A frame
 whose bin completes before a switch takes effect but dumps after it still
@@ -310,9 +323,9 @@ Plan and range switch
 The active plan is a row of the spur table (four 64-bit descriptors, one per
 spur) and the active range is a row of the context table. Software selects
 both with one write to ``SELECT``, which always fetches both. The write is
-refused (``SLVERR`` and ``STATUS.select_error``) when its range equals the
-active range, because the active row changes every frame and could not be
-prepared. A refused write changes nothing else.
+refused (``SLVERR`` and ``STATUS.select_error``) when a switch has taken effect
+since reset and its range equals the active range, because the active row
+changes every frame and could not be prepared. A refused write changes nothing else.
 
 An accepted write starts a fetch of the plan's descriptors and of the range's
 gains into pending registers. When both are in, the switch is armed and the

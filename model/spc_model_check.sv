@@ -296,16 +296,16 @@ module spc_model_check;
         for (longint det = 15360; det <= 65536; det++) begin
             exact = 1073741824.0 / real'(det);
             error = exact - real'(reciprocal(det));
-            bound = exact / real'((2 * (det >> 10) + 1) * (2 * (det >> 10) + 1)) + 2.0;
-            if (error < 0.0 || error > bound)
+            bound = exact / real'((2 * (det >> 8) + 1) * (2 * (det >> 8) + 1)) + 1.0;
+            if (error < -0.5 || error > bound)
                 outside++;
             if (error > worst)
                 worst = error;
             if (error / exact > worst_relative)
                 worst_relative = error / exact;
         end
-        expect_true(outside == 0, $sformatf("reciprocal below 2^30/det by at most the squared seed error (%0d outside)", outside));
-        expect_true(reciprocal(65536) == 16383 && reciprocal(15360) == 69832,
+        expect_true(outside == 0, $sformatf("reciprocal within the squared seed error of 2^30/det (%0d outside)", outside));
+        expect_true(reciprocal(65536) == 16384 && reciprocal(15360) == 69900,
                     $sformatf("reciprocal end points (%0d, %0d)", reciprocal(65536), reciprocal(15360)));
         $display("reciprocal: worst error %0.1f LSB, %0.3f%% relative, over det 15360 to 65536", worst, 100.0 * worst_relative);
     endtask

@@ -57,11 +57,11 @@ package spc_model_pkg;
         longint divisor;
         longint seed;
         longint residue;
-        e = det >> 10;
-        divisor = 1024 * e + 512;
+        e = det >> 8;
+        divisor = 256 * e + 128;
         seed = ((longint'(1) << 31) + divisor) / (2 * divisor);
         residue = (longint'(1) << 31) - det * seed;
-        return (seed * residue) >>> 30;
+        return (seed * residue + (longint'(1) << 29)) >>> 30;
     endfunction
 
     class spc_schedule;
@@ -237,9 +237,15 @@ package spc_model_pkg;
             endcase
         endfunction
 
-        // round(g, 16) into the 12-bit gain register, which wraps for a software value above 2047.5
+        // sat(round(g, 16), 12), since software may write a state above 2047.5
         function longint applied_from_state(longint state);
-            return sign_extend(round_shift(state, 16), 12);
+            longint rounded;
+            rounded = round_shift(state, 16);
+            if (rounded > 2047)
+                return 2047;
+            if (rounded < -2048)
+                return -2048;
+            return rounded;
         endfunction
 
         // core reset
