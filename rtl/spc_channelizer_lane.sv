@@ -1,0 +1,131 @@
+module spc_channelizer_lane (
+    input  logic        clk,
+    input  logic        scan_en,
+    input  logic [23:0] mix_cos,
+    input  logic [23:0] mix_sin,
+    input  logic [31:0] windowed_even,
+    input  logic [31:0] windowed_odd,
+    input  logic        restart_even,
+    input  logic        restart_odd,
+    input  logic        dump_even,
+    input  logic        dump_odd,
+    output logic [31:0] bin
+);
+
+    // The accumulators start a bin from this offset instead of zero. It removes the 2^16
+    // carried by each of the 12 partial-product rows of the 64 pairs of a bin and adds the
+    // rounding half of bin = round(acc, 16).
+    localparam logic [35:0] OFFSET = 36'(-(64'd1365 << 23) + (64'd1 << 15));
+
+    logic [23:0] cos;
+    logic [23:0] sin;
+    logic [17:0] cos_digits [2];
+    logic [17:0] sin_digits [2];
+    logic [28:0] row_sum [4];
+    logic [28:0] row_carry [4];
+    logic [35:0] accumulator [4];
+    logic [35:0] accumulator_next [4];
+    logic [15:0] rounded [4];
+    logic        gated_clk;
+
+    // C1 cos and sin of the pair
+    always_ff @(posedge clk) begin
+        cos <= mix_cos;
+        sin <= mix_sin;
+    end
+
+    // C2 digits, the sine negated for acc.q -= v sin
+    for (genvar index = 0; index < 2; index++) begin : g_sample
+        logic [17:0] cos_code;
+        logic [17:0] sin_code;
+
+        spc_booth_encoder #(.WIDTH(12), .NEGATE(1'b0)) u_cos_encoder (
+            .value    (cos[index*12 +: 12]),
+            .one      (cos_code[5:0]),
+            .two      (cos_code[11:6]),
+            .negative (cos_code[17:12])
+        );
+
+        spc_booth_encoder #(.WIDTH(12), .NEGATE(1'b1)) u_sin_encoder (
+            .value    (sin[index*12 +: 12]),
+            .one      (sin_code[5:0]),
+            .two      (sin_code[11:6]),
+            .negative (sin_code[17:12])
+        );
+
+        always_ff @(posedge clk) begin
+            cos_digits[index] <= cos_code;
+            sin_digits[index] <= sin_code;
+        end
+    end
+
+    // C3 mixing products in two rows: even I, even Q, odd I, odd Q
+    for (genvar product = 0; product < 4; product++) begin : g_product
+        logic [31:0] windowed;
+        logic [17:0] digits0;
+        logic [17:0] digits1;
+        logic [28:0] sum;
+        logic [28:0] carry;
+
+        assign windowed = product < 2 ? windowed_even : windowed_odd;
+        assign digits0 = product % 2 == 0 ? cos_digits[0] : sin_digits[0];
+        assign digits1 = product % 2 == 0 ? cos_digits[1] : sin_digits[1];
+
+        spc_mix_product u_mix_product (
+            .sample0 (windowed[15:0]),
+            .sample1 (windowed[31:16]),
+            .digits0 (digits0),
+            .digits1 (digits1),
+            .sum     (sum),
+            .carry   (carry)
+        );
+
+        always_ff @(posedge clk) begin
+            row_sum[product] <= sum;
+            row_carry[product] <= carry;
+        end
+    end
+
+    // C4 accumulators
+    for (genvar product = 0; product < 4; product++) begin : g_accumulator
+        logic        restart;
+        logic [35:0] base;
+        logic [35:0] partial_sum;
+        logic [35:0] partial_carry;
+
+        assign restart = product < 2 ? restart_even : restart_odd;
+        assign base = restart ? OFFSET : accumulator[product];
+
+        spc_carry_save_adder #(.WIDTH(36)) u_adder (
+            .first  (base),
+            .second ({7'd0, row_sum[product]}),
+            .third  ({7'd0, row_carry[product]}),
+            .sum    (partial_sum),
+            .carry  (partial_carry)
+        );
+
+        assign accumulator_next[product] = partial_sum + partial_carry;
+
+        always_ff @(posedge clk) begin
+            accumulator[product] <= accumulator_next[product];
+        end
+
+        spc_bin_saturate u_saturate (
+            .accumulator (accumulator_next[product][35:16]),
+            .bin         (rounded[product])
+        );
+    end
+
+    // bin register, loaded once a bin
+    spc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (dump_even | dump_odd),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+        bin <= dump_odd ? {rounded[3], rounded[2]} : {rounded[1], rounded[0]};
+    end
+
+endmodule

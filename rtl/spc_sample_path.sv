@@ -1,0 +1,156 @@
+module spc_sample_path #(
+    parameter int SPURS = 3
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                smp_i_valid,
+    input  logic                smp_i_sync,
+    input  logic [31:0]         smp_i_data,
+    output logic                smp_o_valid,
+    output logic                smp_o_sync,
+    output logic [31:0]         smp_o_data,
+    input  logic                armed,
+    input  logic [SPURS*64-1:0] pending_descriptor,
+    input  logic [SPURS*24-1:0] pending_gain,
+    output logic                switch_take,
+    input  logic                gain_load,
+    input  logic [SPURS*24-1:0] gain_value,
+    output logic [SPURS*24-1:0] gain_now,
+    output logic [SPURS*24-1:0] mix_cos,
+    output logic [SPURS*24-1:0] mix_sin,
+    output logic                residual_first,
+    output logic                saturated
+);
+
+    logic                input_valid;
+    logic                input_sync;
+    logic [31:0]         input_data;
+    logic [3:1]          stage_valid;
+    logic [3:1]          stage_sync;
+    logic [3:1]          stage_first;
+    logic [31:0]         stage1_data;
+    logic [31:0]         stage2_data;
+    logic [31:0]         stage3_data;
+    logic [SPURS*25-1:0] tone0_sum;
+    logic [SPURS*25-1:0] tone0_carry;
+    logic [SPURS*25-1:0] tone1_sum;
+    logic [SPURS*25-1:0] tone1_carry;
+    logic [14:0]         quotient0;
+    logic [14:0]         quotient1;
+    logic                tie0;
+    logic                tie1;
+    logic [31:0]         residual;
+    logic [1:0]          overflow;
+    logic [SPURS*16-1:0] unused_descriptor;
+
+    // S0 input register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+            input_sync <= 1'b0;
+        end else begin
+            input_valid <= smp_i_valid;
+            input_sync <= smp_i_valid & smp_i_sync;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        input_data <= smp_i_data;
+    end
+
+    assign switch_take = input_valid & input_sync & armed;
+
+    // pair control through S1 to S3
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= '0;
+            stage_sync <= '0;
+            stage_first <= '0;
+        end else begin
+            stage_valid <= {stage_valid[2:1], input_valid};
+            stage_sync <= {stage_sync[2:1], input_sync};
+            stage_first <= {stage_first[2:1], switch_take};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage1_data <= input_data;
+        stage2_data <= stage1_data;
+        stage3_data <= stage2_data;
+    end
+
+    // S1 and S2, one lane per spur
+    for (genvar spur = 0; spur < SPURS; spur++) begin : g_spur
+        assign unused_descriptor[spur*16 +: 16] = pending_descriptor[spur*64+48 +: 16];
+
+        spc_synthesizer_lane u_lane (
+            .clk                (clk),
+            .rst_n              (rst_n),
+            .switch_take        (switch_take),
+            .pending_step       (pending_descriptor[spur*64 +: 32]),
+            .pending_start      (pending_descriptor[spur*64+32 +: 16]),
+            .pending_gain       (pending_gain[spur*24 +: 24]),
+            .gain_load          (gain_load),
+            .gain_value         (gain_value[spur*24 +: 24]),
+            .gain_now           (gain_now[spur*24 +: 24]),
+            .tone0_sum          (tone0_sum[spur*25 +: 25]),
+            .tone0_carry        (tone0_carry[spur*25 +: 25]),
+            .tone1_sum          (tone1_sum[spur*25 +: 25]),
+            .tone1_carry        (tone1_carry[spur*25 +: 25]),
+            .mix_cos            (mix_cos[spur*24 +: 24]),
+            .mix_sin            (mix_sin[spur*24 +: 24])
+        );
+    end
+
+    // S3 tone sums
+    spc_tone_sum #(.SPURS(SPURS)) u_tone_sum0 (
+        .clk        (clk),
+        .tone_sum   (tone0_sum),
+        .tone_carry (tone0_carry),
+        .quotient   (quotient0),
+        .tie        (tie0)
+    );
+
+    spc_tone_sum #(.SPURS(SPURS)) u_tone_sum1 (
+        .clk        (clk),
+        .tone_sum   (tone1_sum),
+        .tone_carry (tone1_carry),
+        .quotient   (quotient1),
+        .tie        (tie1)
+    );
+
+    // S4 subtract with the half-even correction as carry in, then saturate
+    spc_residual u_residual0 (
+        .sample   (stage3_data[15:0]),
+        .quotient (quotient0),
+        .tie      (tie0),
+        .residual (residual[15:0]),
+        .overflow (overflow[0])
+    );
+
+    spc_residual u_residual1 (
+        .sample   (stage3_data[31:16]),
+        .quotient (quotient1),
+        .tie      (tie1),
+        .residual (residual[31:16]),
+        .overflow (overflow[1])
+    );
+
+    // S4 output register, zero for an invalid pair
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            smp_o_valid <= 1'b0;
+            smp_o_sync <= 1'b0;
+            smp_o_data <= '0;
+            residual_first <= 1'b0;
+            saturated <= 1'b0;
+        end else begin
+            smp_o_valid <= stage_valid[3];
+            smp_o_sync <= stage_sync[3];
+            smp_o_data <= stage_valid[3] ? residual : '0;
+            residual_first <= stage_first[3];
+            saturated <= stage_valid[3] & |overflow;
+        end
+    end
+
+endmodule
