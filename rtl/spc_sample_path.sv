@@ -31,14 +31,16 @@ module spc_sample_path #(
     logic [31:0]         stage1_data;
     logic [31:0]         stage2_data;
     logic [31:0]         stage3_data;
-    logic [SPURS*25-1:0] tone0_sum;
-    logic [SPURS*25-1:0] tone0_carry;
-    logic [SPURS*25-1:0] tone1_sum;
-    logic [SPURS*25-1:0] tone1_carry;
-    logic [14:0]         quotient0;
-    logic [14:0]         quotient1;
-    logic                tie0;
-    logic                tie1;
+    logic [SPURS*28-1:0] tone0_sum;
+    logic [SPURS*28-1:0] tone0_carry;
+    logic [SPURS*28-1:0] tone1_sum;
+    logic [SPURS*28-1:0] tone1_carry;
+    logic [16:0]         quotient_sum0;
+    logic [16:0]         quotient_carry0;
+    logic [16:0]         quotient_sum1;
+    logic [16:0]         quotient_carry1;
+    logic [1:0]          fraction_carry;
+    logic [1:0]          round_up;
     logic [31:0]         residual;
     logic [1:0]          overflow;
     logic [SPURS*16-1:0] unused_descriptor;
@@ -83,7 +85,7 @@ module spc_sample_path #(
     for (genvar spur = 0; spur < SPURS; spur++) begin : g_spur
         assign unused_descriptor[spur*16 +: 16] = pending_descriptor[spur*64+48 +: 16];
 
-        spc_synthesizer_lane u_lane (
+        spc_synthesizer_lane #(.ROUNDING(spur == 0)) u_lane (
             .clk                (clk),
             .rst_n              (rst_n),
             .switch_take        (switch_take),
@@ -93,47 +95,55 @@ module spc_sample_path #(
             .gain_load          (gain_load),
             .gain_value         (gain_value[spur*24 +: 24]),
             .gain_now           (gain_now[spur*24 +: 24]),
-            .tone0_sum          (tone0_sum[spur*25 +: 25]),
-            .tone0_carry        (tone0_carry[spur*25 +: 25]),
-            .tone1_sum          (tone1_sum[spur*25 +: 25]),
-            .tone1_carry        (tone1_carry[spur*25 +: 25]),
+            .tone0_sum          (tone0_sum[spur*28 +: 28]),
+            .tone0_carry        (tone0_carry[spur*28 +: 28]),
+            .tone1_sum          (tone1_sum[spur*28 +: 28]),
+            .tone1_carry        (tone1_carry[spur*28 +: 28]),
             .mix_cos            (mix_cos[spur*24 +: 24]),
             .mix_sin            (mix_sin[spur*24 +: 24])
         );
     end
 
-    // S3 tone sums
+    // S3 tone sums, with 1023 added in spur 0 so that half-even rounding needs only the low bits
     spc_tone_sum #(.SPURS(SPURS)) u_tone_sum0 (
-        .clk        (clk),
-        .tone_sum   (tone0_sum),
-        .tone_carry (tone0_carry),
-        .quotient   (quotient0),
-        .tie        (tie0)
+        .clk            (clk),
+        .tone_sum       (tone0_sum),
+        .tone_carry     (tone0_carry),
+        .quotient_sum   (quotient_sum0),
+        .quotient_carry (quotient_carry0),
+        .fraction_carry (fraction_carry[0]),
+        .round_up       (round_up[0])
     );
 
     spc_tone_sum #(.SPURS(SPURS)) u_tone_sum1 (
-        .clk        (clk),
-        .tone_sum   (tone1_sum),
-        .tone_carry (tone1_carry),
-        .quotient   (quotient1),
-        .tie        (tie1)
+        .clk            (clk),
+        .tone_sum       (tone1_sum),
+        .tone_carry     (tone1_carry),
+        .quotient_sum   (quotient_sum1),
+        .quotient_carry (quotient_carry1),
+        .fraction_carry (fraction_carry[1]),
+        .round_up       (round_up[1])
     );
 
-    // S4 subtract with the half-even correction as carry in, then saturate
+    // S4 subtract the quotient rows with both carries in, then saturate
     spc_residual u_residual0 (
-        .sample   (stage3_data[15:0]),
-        .quotient (quotient0),
-        .tie      (tie0),
-        .residual (residual[15:0]),
-        .overflow (overflow[0])
+        .sample         (stage3_data[15:0]),
+        .quotient_sum   (quotient_sum0),
+        .quotient_carry (quotient_carry0),
+        .fraction_carry (fraction_carry[0]),
+        .round_up       (round_up[0]),
+        .residual       (residual[15:0]),
+        .overflow       (overflow[0])
     );
 
     spc_residual u_residual1 (
-        .sample   (stage3_data[31:16]),
-        .quotient (quotient1),
-        .tie      (tie1),
-        .residual (residual[31:16]),
-        .overflow (overflow[1])
+        .sample         (stage3_data[31:16]),
+        .quotient_sum   (quotient_sum1),
+        .quotient_carry (quotient_carry1),
+        .fraction_carry (fraction_carry[1]),
+        .round_up       (round_up[1]),
+        .residual       (residual[31:16]),
+        .overflow       (overflow[1])
     );
 
     // S4 output register, zero for an invalid pair

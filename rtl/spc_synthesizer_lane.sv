@@ -1,4 +1,6 @@
-module spc_synthesizer_lane (
+module spc_synthesizer_lane #(
+    parameter bit ROUNDING = 1'b0
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        switch_take,
@@ -8,10 +10,10 @@ module spc_synthesizer_lane (
     input  logic        gain_load,
     input  logic [23:0] gain_value,
     output logic [23:0] gain_now,
-    output logic [24:0] tone0_sum,
-    output logic [24:0] tone0_carry,
-    output logic [24:0] tone1_sum,
-    output logic [24:0] tone1_carry,
+    output logic [27:0] tone0_sum,
+    output logic [27:0] tone0_carry,
+    output logic [27:0] tone1_sum,
+    output logic [27:0] tone1_carry,
     output logic [23:0] mix_cos,
     output logic [23:0] mix_sin
 );
@@ -27,10 +29,10 @@ module spc_synthesizer_lane (
     logic [11:0] cosine1;
     logic [11:0] sine1;
     logic [23:0] gain;
-    logic [24:0] product0_sum;
-    logic [24:0] product0_carry;
-    logic [24:0] product1_sum;
-    logic [24:0] product1_carry;
+    logic [27:0] product0_sum;
+    logic [27:0] product0_carry;
+    logic [27:0] product1_sum;
+    logic [27:0] product1_carry;
     logic [23:0] stage2_cos;
     logic [23:0] stage2_sin;
     logic [23:0] stage3_cos;
@@ -80,7 +82,7 @@ module spc_synthesizer_lane (
     end
 
     // S2 tone products in two rows
-    spc_tone u_tone0 (
+    spc_tone #(.ROUNDING(ROUNDING)) u_tone0 (
         .cosine (cosine0),
         .sine   (sine0),
         .gain_i (gain[11:0]),
@@ -89,7 +91,7 @@ module spc_synthesizer_lane (
         .carry  (product0_carry)
     );
 
-    spc_tone u_tone1 (
+    spc_tone #(.ROUNDING(ROUNDING)) u_tone1 (
         .cosine (cosine1),
         .sine   (sine1),
         .gain_i (gain[11:0]),

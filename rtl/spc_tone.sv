@@ -1,23 +1,30 @@
-module spc_tone (
+module spc_tone #(
+    parameter bit ROUNDING = 1'b0
+) (
     input  logic signed [11:0] cosine,
     input  logic signed [11:0] sine,
     input  logic signed [11:0] gain_i,
     input  logic signed [11:0] gain_q,
-    output logic        [24:0] sum,
-    output logic        [24:0] carry
+    output logic        [27:0] sum,
+    output logic        [27:0] carry
 );
 
-    logic [5:0]     cosine_one;
-    logic [5:0]     cosine_two;
-    logic [5:0]     cosine_negative;
-    logic [5:0]     sine_one;
-    logic [5:0]     sine_two;
-    logic [5:0]     sine_negative;
-    logic [6*25-1:0] in_phase_rows;
-    logic [6*25-1:0] quadrature_rows;
-    logic           in_phase_last;
-    logic           quadrature_last;
-    logic [24:0]    last_row;
+    // The last row removes the 2^12 that each of the 12 partial-product rows carries, adds the
+    // rounding constant 1023 in one spur, and holds both last negation bits of weight 2^10.
+    localparam logic [27:0] OFFSET = 28'(-4096 * 2730);
+    localparam logic [27:0] ROUNDING_OFFSET = ROUNDING ? 28'd1023 : 28'd0;
+
+    logic [5:0]      cosine_one;
+    logic [5:0]      cosine_two;
+    logic [5:0]      cosine_negative;
+    logic [5:0]      sine_one;
+    logic [5:0]      sine_two;
+    logic [5:0]      sine_negative;
+    logic [6*28-1:0] in_phase_rows;
+    logic [6*28-1:0] quadrature_rows;
+    logic            in_phase_last;
+    logic            quadrature_last;
+    logic [27:0]     last_row;
 
     // a cos - b sin, with the sine digits negated
     spc_booth_encoder #(.WIDTH(12), .NEGATE(1'b0)) u_cosine_encoder (
@@ -34,7 +41,7 @@ module spc_tone (
         .negative (sine_negative)
     );
 
-    spc_booth_rows #(.WIDTH(12), .DIGITS(6), .ROW_WIDTH(25)) u_in_phase_rows (
+    spc_booth_rows #(.WIDTH(12), .DIGITS(6), .ROW_WIDTH(28)) u_in_phase_rows (
         .multiplicand  (gain_i),
         .one           (cosine_one),
         .two           (cosine_two),
@@ -43,7 +50,7 @@ module spc_tone (
         .last_negative (in_phase_last)
     );
 
-    spc_booth_rows #(.WIDTH(12), .DIGITS(6), .ROW_WIDTH(25)) u_quadrature_rows (
+    spc_booth_rows #(.WIDTH(12), .DIGITS(6), .ROW_WIDTH(28)) u_quadrature_rows (
         .multiplicand  (gain_q),
         .one           (sine_one),
         .two           (sine_two),
@@ -52,10 +59,9 @@ module spc_tone (
         .last_negative (quadrature_last)
     );
 
-    // both last negation bits weigh 2^10, so they are added into one row
-    assign last_row = {13'd0, in_phase_last & quadrature_last, in_phase_last ^ quadrature_last, 10'd0};
+    assign last_row = OFFSET | {16'd0, in_phase_last & quadrature_last, in_phase_last ^ quadrature_last, 10'd0} | ROUNDING_OFFSET;
 
-    spc_compressor #(.ROWS(13), .WIDTH(25)) u_compressor (
+    spc_compressor #(.ROWS(13), .WIDTH(28)) u_compressor (
         .rows  ({last_row, quadrature_rows, in_phase_rows}),
         .sum   (sum),
         .carry (carry)
