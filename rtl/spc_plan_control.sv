@@ -1,0 +1,207 @@
+module spc_plan_control #(
+    parameter int SPURS = 3
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_en,
+
+    input  logic                select_write,
+    input  logic [13:0]         select_value,
+    output logic                select_refused,
+    output logic [13:0]         select_current,
+    input  logic                select_waiting,
+    input  logic                select_respond,
+    input  logic                select_error_clear,
+    output logic                fetch_ready,
+    output logic                status_pending,
+    output logic                status_select_error,
+    output logic                status_active,
+    output logic [7:0]          active_plan,
+
+    output logic                fetch_spur_read,
+    output logic [7:0]          fetch_plan,
+    output logic                fetch_context_read,
+    output logic [5:0]          fetch_range,
+    input  logic                fetch_context_granted,
+    input  logic [SPURS*64-1:0] descriptor_read_data,
+    input  logic [SPURS*26-1:0] gain_read_data,
+    input  logic                row_hold,
+    input  logic [5:0]          row_hold_row,
+
+    input  logic                switch_take,
+    output logic                armed,
+    output logic [SPURS*64-1:0] pending_descriptor,
+    output logic [SPURS*24-1:0] pending_gain,
+    output logic                switch_pulse,
+    output logic [SPURS*64-1:0] active_descriptor,
+    output logic [5:0]          active_range
+);
+
+    logic [7:0]          select_plan;
+    logic [5:0]          select_range;
+    logic                accept;
+    logic                arm;
+    logic                context_held;
+    logic                context_wanted;
+    logic                spur_capture;
+    logic                context_capture;
+    logic                gain_capture;
+    logic [SPURS*26-1:0] gain_state;
+    logic [SPURS*24-1:0] gain_rounded;
+    logic                pending_clk;
+    logic                active_clk;
+
+    // a gain state of 2047.5 or more rounds to 2047, the largest applied gain
+    function automatic logic [11:0] round_gain(input logic [12:0] state);
+        if (state[12:1] == 12'h7ff) begin
+            return 12'h7ff;
+        end
+        return state[12:1] + {11'd0, state[0]};
+    endfunction
+
+    assign select_current = {select_range, select_plan};
+    assign fetch_plan = select_plan;
+    assign fetch_range = select_range;
+    assign select_refused = status_active && select_value[13:8] == active_range;
+    assign accept = select_write && !select_refused;
+    assign context_held = row_hold && row_hold_row == select_range;
+    assign arm = fetch_ready && (select_respond || !select_waiting);
+
+    // select register and error flag
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            select_plan <= '0;
+            select_range <= '0;
+            status_select_error <= 1'b0;
+        end else begin
+            if (accept) begin
+                select_plan <= select_value[7:0];
+                select_range <= select_value[13:8];
+            end
+
+            if (select_write && select_refused) begin
+                status_select_error <= 1'b1;
+            end else if (select_error_clear) begin
+                status_select_error <= 1'b0;
+            end
+        end
+    end
+
+    // descriptor and gain fetch
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_spur_read <= 1'b0;
+            spur_capture <= 1'b0;
+            context_wanted <= 1'b0;
+            fetch_context_read <= 1'b0;
+            context_capture <= 1'b0;
+            gain_capture <= 1'b0;
+            fetch_ready <= 1'b0;
+        end else if (accept) begin
+            fetch_spur_read <= 1'b1;
+            spur_capture <= 1'b0;
+            context_wanted <= 1'b1;
+            fetch_context_read <= 1'b0;
+            context_capture <= 1'b0;
+            gain_capture <= 1'b0;
+            fetch_ready <= 1'b0;
+        end else begin
+            fetch_spur_read <= 1'b0;
+            spur_capture <= fetch_spur_read;
+
+            if (fetch_context_read && fetch_context_granted) begin
+                context_wanted <= 1'b0;
+                fetch_context_read <= 1'b0;
+            end else begin
+                fetch_context_read <= context_wanted && !context_held;
+            end
+
+            context_capture <= fetch_context_read && fetch_context_granted;
+            gain_capture <= context_capture;
+
+            if (gain_capture) begin
+                fetch_ready <= 1'b1;
+            end else if (arm) begin
+                fetch_ready <= 1'b0;
+            end
+        end
+    end
+
+    spc_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (spur_capture),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+        pending_descriptor <= descriptor_read_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (context_capture) begin
+            gain_state <= gain_read_data;
+        end
+    end
+
+    // rounded gains, zero for disabled spurs
+    always_comb begin
+        for (int s = 0; s < SPURS; s++) begin
+            if (pending_descriptor[s*64+48]) begin
+                gain_rounded[s*24 +: 12] = round_gain(gain_state[s*26 +: 13]);
+                gain_rounded[s*24+12 +: 12] = round_gain(gain_state[s*26+13 +: 13]);
+            end else begin
+                gain_rounded[s*24 +: 24] = '0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (gain_capture) begin
+            pending_gain <= gain_rounded;
+        end
+    end
+
+    // arming and switch
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            armed <= 1'b0;
+            status_pending <= 1'b0;
+            status_active <= 1'b0;
+            switch_pulse <= 1'b0;
+            active_plan <= '0;
+            active_range <= '0;
+        end else begin
+            switch_pulse <= switch_take;
+
+            if (accept) begin
+                armed <= 1'b0;
+                status_pending <= 1'b1;
+            end else if (switch_take) begin
+                armed <= 1'b0;
+                status_pending <= 1'b0;
+                status_active <= 1'b1;
+                active_plan <= select_plan;
+                active_range <= select_range;
+            end else if (arm) begin
+                armed <= 1'b1;
+            end
+        end
+    end
+
+    spc_clock_gate u_active_gate (
+        .clk         (clk),
+        .enable      (switch_take || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (active_clk)
+    );
+
+    always_ff @(posedge active_clk) begin
+        if (!rst_n) begin
+            active_descriptor <= '0;
+        end else begin
+            active_descriptor <= pending_descriptor;
+        end
+    end
+
+endmodule
