@@ -31,7 +31,6 @@ module spc_access #(
     input  logic [7:0]          active_plan,
     input  logic [5:0]          active_range,
     input  logic                switch_take,
-    input  logic                switch_pulse,
 
     input  logic                fetch_spur_read,
     input  logic [7:0]          fetch_plan,
@@ -184,14 +183,14 @@ module spc_access #(
     end
 
     // Bins of the previous plan dump until seven cycles after the switch, so FRAME
-    // ignores bin_valid for six cycles after switch_pulse.
+    // ignores bin_valid for seven cycles after the edge that takes the switch.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             frame_count <= '0;
             frame_blank <= '0;
-        end else if (switch_pulse) begin
+        end else if (switch_take) begin
             frame_count <= '0;
-            frame_blank <= 3'd6;
+            frame_blank <= 3'd7;
         end else begin
             if (frame_blank != 3'd0) begin
                 frame_blank <= frame_blank - 3'd1;

@@ -151,7 +151,6 @@ module spc_control #(
         .active_plan           (active_plan),
         .active_range          (active_range),
         .switch_take           (switch_take),
-        .switch_pulse          (switch_pulse),
         .fetch_spur_read       (fetch_spur_read),
         .fetch_plan            (fetch_plan),
         .fetch_context_read    (fetch_context_read),
