@@ -61,7 +61,8 @@ AXI4-Lite behaviour
 
 The slave handles one access at a time. A write is accepted in one cycle with
 ``s_axi_awready`` and ``s_axi_wready`` both high, once address and data are both
-valid. When a write and a read are valid in the same cycle the write goes
+valid. The ready signals are registered, so they rise one ``aclk`` cycle after
+the valid signals are seen. When a write and a read are valid in the same cycle the write goes
 first. The low two address bits are ignored, and the write strobes are
 honoured on every writable word. Reads of reserved bits return zero.
 
@@ -95,7 +96,7 @@ offset   name            access  reset        fields
 0x04     ``CONTROL``     R/W     0            [3:0] shift k, [8] track
 0x08     ``SELECT``      R/W     0            [7:0] plan, [13:8] range
 0x0C     ``STATUS``      R/W1C   0            see below
-0x10     ``FRAME``       R       0            bins dumped since the last switch, saturating
+0x10     ``FRAME``       R       0            bins of the active plan dumped, saturating
 0x14     ``SATURATED``   R/W     0            output pairs with a saturated sample, saturating
 =======  ==============  ======  ===========  ================================================
 
@@ -112,8 +113,12 @@ bits     name                 access  meaning
 21:16    ``range``            R       active range
 =======  ===================  ======  ==================================================
 
-A write of any value to ``SATURATED`` clears it. ``SELECT`` reads back the last
-accepted value. ``CONTROL`` changes take effect at the next frame.
+A write to ``SATURATED`` with any strobe set clears it. ``FRAME`` counts the bins
+formed since the last switch, so bin n makes it n + 1, and bins of the previous
+plan that dump after the switch are not counted. The strobes of a ``SELECT``
+write merge it into the current value before its range is compared, and
+``SELECT`` reads back the last accepted value. ``CONTROL`` changes take effect
+at the next frame.
 
 Spur table
 ----------

@@ -389,22 +389,26 @@ flag that clears ``S``), the plan control, the control and status registers,
 the arbiter and the datapath's SRAM accesses. It must be held for at least two
 ``clk`` cycles, so that an ``aclk`` edge always sees it. While it is asserted
 the slave holds ``s_axi_awready`` and ``s_axi_arready`` low, and the sample
-outputs are invalid. An AXI access that was accepted before ``rst_n`` was
-asserted waits and is carried out after ``rst_n`` is released. SRAM contents
+outputs are invalid. An AXI access whose response has not been raised when ``rst_n``
+is first seen low is carried out after ``rst_n`` is released. An access already
+answered keeps its response, and the reset then clears its register effect. SRAM contents
 are not cleared.
 
 ``aresetn`` resets only the AXI side: the slave and the request, response and
 read-modify-write state of the access unit. It must be held for at least one
 ``aclk`` cycle. An access in flight when it is asserted is abandoned. Its SRAM
-or register write has then either happened or not, so a later read returns the
-old or the new word, never a mix. A fetch that a select write had started
+or register write may still land in the ``clk`` cycle after the ``aclk`` edge
+that sees ``aresetn``, so a later read returns the old or the new word, never a
+mix. A fetch that a select write had started
 completes and arms the switch. The datapath, the control registers and the
 arbiter carry on.
 
 Both resets together clear everything above. The sample port takes a pair in
-the first cycle after ``rst_n`` is released. The AXI port accepts an access in
-the first ``aclk`` cycle after ``aresetn`` is released, and at most one ``aclk``
-cycle after ``rst_n`` is released.
+the first cycle after ``rst_n`` is released. The slave samples ``rst_n`` at
+``aclk`` edges and holds its ready signals low in every ``aclk`` cycle that
+begins with ``rst_n`` low. An access presented in the first ``aclk`` cycle after
+either reset is released is accepted at the end of the second, because the ready
+signals are registered.
 
 Sizes and margins
 -----------------

@@ -615,6 +615,8 @@ module spc_model_check;
         expect_true(gain_part(model, 0, 0) == 2 && gain_part(model, 0, 1) == -1, "tracking off keeps round(g, 16)");
         expect_true(model.saturated_counter > 0, $sformatf("SATURATED counts clamped pairs (%0d)", model.saturated_counter));
         void'(model.axi_write(32'h14, 32'h0, 4'h0));
+        expect_true(read_word(model, 32'h14) != 0, "SATURATED kept by a write without strobes");
+        void'(model.axi_write(32'h14, 32'h0, 4'h1));
         expect_true(read_word(model, 32'h14) == 0, "SATURATED cleared by a write");
     endtask
 
@@ -671,7 +673,7 @@ module spc_model_check;
         expect_true(old_dump == switch_edge + 3, "old frame dumps three cycles after the switch");
         expect_true(suppressed, "old frame loads no gain after the switch");
         expect_true(read_word(model, 32'h8000 + 64 * 2 + 8) != old_sum, "old frame writes back the old range's row");
-        expect_true(model.frame_count() == 1, "FRAME counts the old bin dumped after the switch");
+        expect_true(model.frame_count() == 0, "FRAME leaves out the old bin dumped after the switch");
         $display("switch in flight: old frame dumped at T0 + %0d and loaded nothing, gains held at (%0d, %0d)",
                  old_dump - switch_edge, gain_part(model, 0, 0), gain_part(model, 0, 1));
         while (longint'(model.edge_count()) < switch_edge + 71 + 18)

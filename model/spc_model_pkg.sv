@@ -342,11 +342,11 @@ package spc_model_pkg;
 
         function void run_tracker();
             spc_frame remaining[$];
-            // FRAME counts every bin dumped after the switch edge, an old bin that completed before it included
+            // FRAME counts the bins of the active schedule, so an old bin that dumps after the switch is left out
             foreach (frames[f]) begin
                 if (frames[f].dump_edge == edge_number) begin
                     compute_frame(frames[f]);
-                    if (frame_counter != 32'hFFFF_FFFF)
+                    if (frames[f].schedule == schedule && frame_counter != 32'hFFFF_FFFF)
                         frame_counter++;
                     dump_edge = edge_number;
                 end
@@ -757,9 +757,10 @@ package spc_model_pkg;
                             status_select_error = 0;
                         return 0;
                     end
-                    // any write clears SATURATED, whatever its strobes
+                    // a write with any strobe set clears SATURATED
                     32'h14: begin
-                        saturated_counter = 0;
+                        if (strobe != 4'b0000)
+                            saturated_counter = 0;
                         return 0;
                     end
                     default:
