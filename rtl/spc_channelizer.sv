@@ -24,8 +24,8 @@ module spc_channelizer #(
     logic        next_filled;
     logic        next_active;
     logic        wrap;
-    logic [3:1]  restart_even;
-    logic [3:1]  restart_odd;
+    logic [2:1]  restart_even;
+    logic [2:1]  restart_odd;
     logic [3:1]  dump_even;
     logic [3:1]  dump_odd;
     logic [3:1]  dump_first;
@@ -53,7 +53,7 @@ module spc_channelizer #(
         end
     end
 
-    // C1 schedule and bin control, C2 and C3 delays
+    // C1 schedule and bin control, then delays to C3
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             position <= '0;
@@ -72,18 +72,19 @@ module spc_channelizer #(
             started <= next_started;
             filled <= next_filled;
             active <= next_active;
-            restart_even <= {restart_even[2:1], next_position == 5'd0 & ~next_parity};
-            restart_odd <= {restart_odd[2:1], next_position == 5'd0 & next_parity};
+            restart_even <= {restart_even[1], next_position == 5'd0 & ~next_parity};
+            restart_odd <= {restart_odd[1], next_position == 5'd0 & next_parity};
             dump_even <= {dump_even[2:1], next_active & next_position == 5'd31 & next_parity};
             dump_odd <= {dump_odd[2:1], next_active & next_position == 5'd31 & ~next_parity & next_filled};
             dump_first <= {dump_first[2:1], next_active & next_position == 5'd31 & next_parity & ~next_filled};
         end
     end
 
-    // C1 and C2 shared window
+    // C1 shared window
     spc_window u_window (
         .clk           (clk),
         .residual      (residual),
+        .first         (residual_first),
         .position      (next_position),
         .parity        (next_parity),
         .windowed_even (windowed_even),
@@ -99,8 +100,8 @@ module spc_channelizer #(
             .mix_sin       (mix_sin[spur*24 +: 24]),
             .windowed_even (windowed_even),
             .windowed_odd  (windowed_odd),
-            .restart_even  (restart_even[3]),
-            .restart_odd   (restart_odd[3]),
+            .restart_even  (restart_even[2]),
+            .restart_odd   (restart_odd[2]),
             .dump_even     (dump_even[3]),
             .dump_odd      (dump_odd[3]),
             .bin           (bin_data[spur*32 +: 32])

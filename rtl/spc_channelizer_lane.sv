@@ -17,37 +17,30 @@ module spc_channelizer_lane (
     // rounding half of bin = round(acc, 16).
     localparam logic [35:0] OFFSET = 36'(-(64'd1365 << 23) + (64'd1 << 15));
 
-    logic [23:0] cos;
-    logic [23:0] sin;
     logic [17:0] cos_digits [2];
     logic [17:0] sin_digits [2];
     logic [28:0] row_sum [4];
     logic [28:0] row_carry [4];
-    logic [35:0] accumulator [4];
-    logic [35:0] accumulator_next [4];
+    logic [17:0] accumulator_low [4];
+    logic [17:0] accumulator_high [4];
+    logic        accumulator_carry [4];
     logic [15:0] rounded [4];
     logic        gated_clk;
 
-    // C1 cos and sin of the pair
-    always_ff @(posedge clk) begin
-        cos <= mix_cos;
-        sin <= mix_sin;
-    end
-
-    // C2 digits, the sine negated for acc.q -= v sin
+    // C1 digits, the sine negated for acc.q -= v sin
     for (genvar index = 0; index < 2; index++) begin : g_sample
         logic [17:0] cos_code;
         logic [17:0] sin_code;
 
         spc_booth_encoder #(.WIDTH(12), .NEGATE(1'b0)) u_cos_encoder (
-            .value    (cos[index*12 +: 12]),
+            .value    (mix_cos[index*12 +: 12]),
             .one      (cos_code[5:0]),
             .two      (cos_code[11:6]),
             .negative (cos_code[17:12])
         );
 
         spc_booth_encoder #(.WIDTH(12), .NEGATE(1'b1)) u_sin_encoder (
-            .value    (sin[index*12 +: 12]),
+            .value    (mix_sin[index*12 +: 12]),
             .one      (sin_code[5:0]),
             .two      (sin_code[11:6]),
             .negative (sin_code[17:12])
@@ -59,7 +52,7 @@ module spc_channelizer_lane (
         end
     end
 
-    // C3 mixing products in two rows: even I, even Q, odd I, odd Q
+    // C2 mixing products in two rows: even I, even Q, odd I, odd Q
     for (genvar product = 0; product < 4; product++) begin : g_product
         logic [31:0] windowed;
         logic [17:0] digits0;
@@ -86,15 +79,22 @@ module spc_channelizer_lane (
         end
     end
 
-    // C4 accumulators
+    // C3 accumulators. The carry out of the low half reaches the high half a cycle later,
+    // so that no add spans all 36 bits. A bin is complete once that carry is added in C4.
     for (genvar product = 0; product < 4; product++) begin : g_accumulator
         logic        restart;
         logic [35:0] base;
+        logic        base_carry;
         logic [35:0] partial_sum;
         logic [35:0] partial_carry;
+        logic [17:0] next_low;
+        logic        next_carry;
+        logic [17:0] next_high;
+        logic [17:0] total_high;
 
         assign restart = product < 2 ? restart_even : restart_odd;
-        assign base = restart ? OFFSET : accumulator[product];
+        assign base = restart ? OFFSET : {accumulator_high[product], accumulator_low[product]};
+        assign base_carry = ~restart & accumulator_carry[product];
 
         spc_carry_save_adder #(.WIDTH(36)) u_adder (
             .first  (base),
@@ -104,19 +104,25 @@ module spc_channelizer_lane (
             .carry  (partial_carry)
         );
 
-        assign accumulator_next[product] = partial_sum + partial_carry;
+        assign {next_carry, next_low} = {1'b0, partial_sum[17:0]} + {1'b0, partial_carry[17:0]};
+        assign next_high = partial_sum[35:18] + partial_carry[35:18] + {17'd0, base_carry};
 
         always_ff @(posedge clk) begin
-            accumulator[product] <= accumulator_next[product];
+            accumulator_low[product] <= next_low;
+            accumulator_carry[product] <= next_carry;
+            accumulator_high[product] <= next_high;
         end
 
+        // C4 rounded bin
+        assign total_high = accumulator_high[product] + {17'd0, accumulator_carry[product]};
+
         spc_bin_saturate u_saturate (
-            .accumulator (accumulator_next[product][35:16]),
+            .accumulator ({total_high, accumulator_low[product][17:16]}),
             .bin         (rounded[product])
         );
     end
 
-    // bin register, loaded once a bin
+    // C4 bin register, loaded once a bin
     spc_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (dump_even | dump_odd),
