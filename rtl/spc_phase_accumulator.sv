@@ -20,8 +20,9 @@ module spc_phase_accumulator (
     logic [31:0] advance0;
     logic [31:0] advance1;
 
-    // The start indices are taken from the pending descriptor a cycle early, so that the
-    // wide pending bus and the start addition stay out of the lookup path.
+    // The start indices are registered from the pending descriptor every cycle, so that the
+    // wide pending bus and the start addition stay out of the lookup path. The descriptor
+    // must therefore be stable from the cycle before armed rises.
     assign {start1, unused_start_fraction} = pending_start + pending_step[31:16];
 
     always_ff @(posedge clk) begin
