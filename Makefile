@@ -1,0 +1,87 @@
+FLOW_HOME ?= /opt/orfs/flow
+SPURS ?= 3
+VARIANT ?= spurs$(SPURS)
+BUILD := build/flow
+WORK := $(CURDIR)/$(BUILD)
+RESULTS := $(BUILD)/results/asap7/spc/$(VARIANT)
+LOGS := $(BUILD)/logs/asap7/spc/$(VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has no
+# scan twin, and scan flops stay usable for sizing.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) \
+	FLOW_VARIANT=$(VARIANT) \
+	SPURS=$(SPURS) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+RTL := $(wildcard rtl/*.sv)
+FLOW := flow/config.mk $(wildcard flow/*.tcl) flow/sample_pins.txt $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan place cts route finish model \
+	check-floorplan check-floorplan-fails early ci clean
+
+all: place
+
+$(BUILD):
+	mkdir -p $@
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+
+$(RESULTS)/1_synth.odb: $(RTL) flow/config.mk constraints/flow.sdc constraints/func.sdc | $(BUILD)
+	$(ORFS) synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW)
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW)
+	$(ORFS) do-place
+	ln -sf results/asap7/spc/$(VARIANT)/3_place.odb $(BUILD)/placed.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	ln -sf results/asap7/spc/$(VARIANT)/6_final.odb $(BUILD)/final.odb
+	ln -sf results/asap7/spc/$(VARIANT)/6_final.gds $(BUILD)/final.gds
+
+model:
+	model/run_model.sh
+
+# floorplan and scan targets on the placed design
+CHECK = FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb SPURS=$(SPURS) \
+	openroad -no_init -no_splash -exit -threads 8 scripts/check_floorplan.tcl
+
+check-floorplan: $(RESULTS)/3_place.odb
+	PLACED_DB=$(RESULTS)/3_place.odb $(CHECK)
+
+# the check must fail on a placed design with planted faults
+check-floorplan-fails: $(RESULTS)/3_place.odb
+	FAULTS_IN=$(RESULTS)/3_place.odb FAULTS_OUT=$(BUILD)/floorplan_faults.odb \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl
+	if PLACED_DB=$(BUILD)/floorplan_faults.odb $(CHECK) > $(BUILD)/floorplan_faults.log 2>&1; then \
+		echo "check_floorplan passed a design with faults"; exit 1; fi
+	for item in macros sample_pins pin_sides chains; do \
+		grep -q "^MISS $$item:" $(BUILD)/floorplan_faults.log || { echo "no miss for $$item"; exit 1; }; done
+	grep "^MISS" $(BUILD)/floorplan_faults.log
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb
+
+ci: place check-floorplan check-floorplan-fails early
+	signoff run signoff/spc.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)

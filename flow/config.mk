@@ -1,0 +1,71 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# design
+export DESIGN_NAME = spc
+export DESIGN_NICKNAME = spc
+export PLATFORM = asap7
+export SPURS ?= 3
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = SPURS $(SPURS)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export SDC_FILE_FLOW = $(SDC_FILE)
+
+# SRAM macros
+export MACRO_NAMES = fakeram_256x128 fakeram7_64x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# corners and threshold voltages
+# LVT is named first, so flops and clock buffers are LVT and SLVT only serves repair.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# The stock adder map (FAx1, HAxp5) gives slow multipliers at this period.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+# The quarter-wave, window and seed tables are read-only and map to logic.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# floorplan
+# The outline is derived from the first synthesis at SPURS = 3 (runs/first_synthesis.rst).
+export DIE_AREA = 0 0 129.816 181.440
+export CORE_AREA = 1.080 1.080 128.736 180.360
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supplies.tcl
+
+# scan and cloning
+export SCAN_CHAINS = 8
+export SCAN_ACLK_CHAIN = 7
+export CLONE_MODULES = u_sample_path u_tracker
+export CLONE_MAX_LOADS = 16
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 0
