@@ -1,0 +1,93 @@
+module spc_tracker_window #(
+    parameter int SPURS = 3
+) (
+    input  logic                clk,
+    input  logic                scan_en,
+    input  logic                capture,
+    input  logic                retire,
+    input  logic                bin_load,
+    input  logic                accumulate,
+    input  logic                first,
+    input  logic                full,
+    input  logic [SPURS*48-1:0] row_sum,
+    input  logic [SPURS*32-1:0] history_read_data,
+    input  logic [SPURS*32-1:0] bin_data,
+    input  logic [SPURS*28-1:0] addend,
+    output logic [SPURS*48-1:0] window_sum,
+    output logic [SPURS*32-1:0] history_value
+);
+
+    logic sum_clock;
+    logic history_clock;
+    logic bin_clock;
+
+    logic [SPURS*32-1:0] bin;
+
+    spc_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (capture | retire | accumulate),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clock)
+    );
+
+    spc_clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      (capture | accumulate),
+        .test_enable (scan_en),
+        .gated_clk   (history_clock)
+    );
+
+    spc_clock_gate u_bin_gate (
+        .clk         (clk),
+        .enable      (bin_load),
+        .test_enable (scan_en),
+        .gated_clk   (bin_clock)
+    );
+
+    always_ff @(posedge bin_clock) begin
+        bin <= bin_data;
+    end
+
+    // The history register holds h_old from the read until the bin comes in, then h for the
+    // write. S takes the row's sum, then S - h_old, then S - h_old + h, all modulo 2^24.
+    for (genvar spur = 0; spur < SPURS; spur++) begin : g_lane
+        logic signed [16:0] stored_i;
+        logic signed [16:0] stored_q;
+        logic signed [15:0] value_i;
+        logic signed [15:0] value_q;
+        logic signed [15:0] old_i;
+        logic signed [15:0] old_q;
+        logic signed [23:0] sum_i;
+        logic signed [23:0] sum_q;
+
+        assign stored_i = 17'(signed'(bin[spur*32 +: 16])) + 17'(signed'(addend[spur*28 +: 14]));
+        assign stored_q = 17'(signed'(bin[spur*32+16 +: 16])) + 17'(signed'(addend[spur*28+14 +: 14]));
+        assign value_i = stored_i > 17'sd32767 ? 16'sd32767 : stored_i < -17'sd32768 ? -16'sd32768 : stored_i[15:0];
+        assign value_q = stored_q > 17'sd32767 ? 16'sd32767 : stored_q < -17'sd32768 ? -16'sd32768 : stored_q[15:0];
+        assign old_i = history_value[spur*32 +: 16];
+        assign old_q = history_value[spur*32+16 +: 16];
+        assign sum_i = window_sum[spur*48 +: 24];
+        assign sum_q = window_sum[spur*48+24 +: 24];
+
+        always_ff @(posedge history_clock) begin
+            if (capture) begin
+                history_value[spur*32 +: 32] <= full ? history_read_data[spur*32 +: 32] : 32'd0;
+            end else begin
+                history_value[spur*32 +: 32] <= {value_q, value_i};
+            end
+        end
+
+        always_ff @(posedge sum_clock) begin
+            if (capture) begin
+                window_sum[spur*48 +: 48] <= first ? 48'd0 : row_sum[spur*48 +: 48];
+            end else if (retire) begin
+                window_sum[spur*48 +: 24] <= sum_i - 24'(old_i);
+                window_sum[spur*48+24 +: 24] <= sum_q - 24'(old_q);
+            end else begin
+                window_sum[spur*48 +: 24] <= sum_i + 24'(value_i);
+                window_sum[spur*48+24 +: 24] <= sum_q + 24'(value_q);
+            end
+        end
+    end
+
+endmodule
