@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 SPURS ?= 3
-VARIANT ?= spurs$(SPURS)
+VARIANT ?= $(if $(filter 3,$(SPURS)),base,spurs$(SPURS))
 BUILD := build/flow
 WORK := $(CURDIR)/$(BUILD)
 RESULTS := $(BUILD)/results/asap7/spc/$(VARIANT)
@@ -22,7 +22,7 @@ RTL := $(wildcard rtl/*.sv)
 FLOW := flow/config.mk $(wildcard flow/*.tcl) flow/sample_pins.txt $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan place cts route finish model \
-	check-floorplan check-floorplan-fails early ci clean
+	check-floorplan check-floorplan-fails images early ci clean
 
 all: place
 
@@ -76,6 +76,16 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	for item in macros sample_pins pin_sides chains; do \
 		grep -q "^MISS $$item:" $(BUILD)/floorplan_faults.log || { echo "no miss for $$item"; exit 1; }; done
 	grep "^MISS" $(BUILD)/floorplan_faults.log
+
+# layout and estimated routing demand of the placed design, for runs/
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+images: $(RESULTS)/3_place.odb
+	PLACED_DB=$(RESULTS)/3_place.odb MAPS_DIR=$(BUILD)/maps \
+		openroad -no_init -no_splash -exit scripts/placement_maps.tcl
+	$(PYTHON) scripts/layout_images.py --maps $(BUILD)/maps \
+		$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256 fakeram7_256x32,--lef $(KIT_LEF)/$(lef).lef) \
+		--layout runs/placed_layout.png --congestion runs/placed_congestion.png
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb

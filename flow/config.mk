@@ -37,8 +37,8 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # floorplan
 # The outline is derived from the first synthesis at SPURS = 3 (runs/first_synthesis.rst).
-export DIE_AREA = 0 0 129.816 181.440
-export CORE_AREA = 1.080 1.080 128.736 180.360
+export DIE_AREA = 0 0 158.490 221.130
+export CORE_AREA = 1.080 1.080 157.410 220.050
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 3.0
@@ -61,6 +61,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_wires.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
