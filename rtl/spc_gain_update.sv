@@ -1,6 +1,7 @@
 module spc_gain_update (
     input  logic signed [27:0] state,
-    input  logic signed [37:0] step,
+    input  logic signed [38:0] moved,
+    input  logic signed [22:0] moved_rounded,
     input  logic               update,
     input  logic               enable,
     output logic signed [27:0] next_state,
@@ -10,19 +11,13 @@ module spc_gain_update (
     localparam logic signed [38:0] STATE_LOW = -39'sd134217728;
     localparam logic signed [38:0] STATE_HIGH = 39'sd134152192;
 
-    logic signed [38:0] moved;
-    logic signed [22:0] moved_rounded;
-    logic        [15:0] unused_moved_fraction;
     logic signed [27:0] clamped;
     logic signed [11:0] moved_applied;
     logic signed [12:0] state_rounded;
     logic        [15:0] unused_state_fraction;
     logic signed [11:0] state_applied;
 
-    // g + ((G - g) >>> k) and the same plus 2^15 for the rounding
-    assign moved = 39'(state) + 39'(step);
-    assign {moved_rounded, unused_moved_fraction} = 39'(state) + 39'(step) + 39'sd32768;
-
+    // g clamped to -2048.0 .. 2047.0
     always_comb begin
         if (moved < STATE_LOW) begin
             clamped = 28'(STATE_LOW);

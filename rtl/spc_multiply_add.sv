@@ -60,7 +60,7 @@ module spc_multiply_add #(
         );
     end
 
-    // the last digit's negation bits, at most two terms
+    // the last digit's negation bits, at most three terms
     always_comb begin
         negative_count = 2'd0;
         for (int term = 0; term < TERMS; term++) begin

@@ -1,17 +1,21 @@
 module spc_reciprocal (
     input  logic        clk,
     input  logic        scan_en,
-    input  logic [3:0]  advance,
-    input  logic [16:0] determinant,
+    input  logic [4:0]  advance,
+    input  logic [30:0] determinant_sum,
+    input  logic [30:0] determinant_carry,
     input  logic        single,
     output logic [16:0] reciprocal
 );
 
     logic        seed_clock;
+    logic        product_clock;
     logic        residue_clock;
     logic        step_clock;
     logic        result_clock;
 
+    logic [16:0] determinant;
+    logic [13:0] unused_determinant;
     logic [16:0] seed;
     logic [24:0] product_sum;
     logic [24:0] product_carry;
@@ -22,13 +26,15 @@ module spc_reciprocal (
     logic [16:0] step_result;
     logic [29:0] unused_step;
 
+    logic [16:0] determinant_1;
     logic [16:0] seed_1;
-    logic [24:0] product_sum_1;
-    logic [24:0] product_carry_1;
     logic [16:0] seed_2;
-    logic [24:0] inverted_residue_2;
-    logic [46:0] step_sum_3;
-    logic [46:0] step_carry_3;
+    logic [24:0] product_sum_2;
+    logic [24:0] product_carry_2;
+    logic [16:0] seed_3;
+    logic [24:0] inverted_residue_3;
+    logic [46:0] step_sum_4;
+    logic [46:0] step_carry_4;
 
     spc_clock_gate u_seed_gate (
         .clk         (clk),
@@ -37,32 +43,46 @@ module spc_reciprocal (
         .gated_clk   (seed_clock)
     );
 
-    spc_clock_gate u_residue_gate (
+    spc_clock_gate u_product_gate (
         .clk         (clk),
         .enable      (advance[1]),
+        .test_enable (scan_en),
+        .gated_clk   (product_clock)
+    );
+
+    spc_clock_gate u_residue_gate (
+        .clk         (clk),
+        .enable      (advance[2]),
         .test_enable (scan_en),
         .gated_clk   (residue_clock)
     );
 
     spc_clock_gate u_step_gate (
         .clk         (clk),
-        .enable      (advance[2]),
+        .enable      (advance[3]),
         .test_enable (scan_en),
         .gated_clk   (step_clock)
     );
 
     spc_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (advance[3]),
+        .enable      (advance[4]),
         .test_enable (scan_en),
         .gated_clk   (result_clock)
     );
 
-    // seed and det y0
+    // det and its seed
+    assign {determinant, unused_determinant} = determinant_sum + determinant_carry;
+
     spc_reciprocal_seed u_seed (
         .index (determinant[16:8]),
         .seed  (seed)
     );
+
+    always_ff @(posedge seed_clock) begin
+        determinant_1 <= determinant;
+        seed_1 <= seed;
+    end
 
     // Only the low 25 bits of det y0 are formed. det y0 lies within 2^23.1 of 2^30, so
     // they hold det y0 - 2^30 exactly as a signed number.
@@ -72,30 +92,30 @@ module spc_reciprocal (
         .MULTIPLIER_WIDTH   (18),
         .WIDTH              (25)
     ) u_product (
-        .multiplicand ({1'b0, seed}),
-        .multiplier   ({1'b0, determinant}),
+        .multiplicand ({1'b0, seed_1}),
+        .multiplier   ({1'b0, determinant_1}),
         .negate       (1'b0),
         .addend       (25'd0),
         .sum          (product_sum),
         .carry        (product_carry)
     );
 
-    always_ff @(posedge seed_clock) begin
-        seed_1 <= seed;
-        product_sum_1 <= product_sum;
-        product_carry_1 <= product_carry;
+    always_ff @(posedge product_clock) begin
+        seed_2 <= seed_1;
+        product_sum_2 <= product_sum;
+        product_carry_2 <= product_carry;
     end
 
     // residue
-    assign low_product = product_sum_1 + product_carry_1;
+    assign low_product = product_sum_2 + product_carry_2;
 
     always_ff @(posedge residue_clock) begin
-        seed_2 <= seed_1;
-        inverted_residue_2 <= ~low_product;
+        seed_3 <= seed_2;
+        inverted_residue_3 <= ~low_product;
     end
 
     // y0 r + 2^29 = y0 2^30 + 2^29 + y0 + y0 ~(det y0 - 2^30)
-    assign step_addend = {seed_2, 1'b1, 12'd0, seed_2};
+    assign step_addend = {seed_3, 1'b1, 12'd0, seed_3};
 
     spc_multiply_add #(
         .TERMS              (1),
@@ -103,8 +123,8 @@ module spc_reciprocal (
         .MULTIPLIER_WIDTH   (18),
         .WIDTH              (47)
     ) u_step (
-        .multiplicand (inverted_residue_2),
-        .multiplier   ({1'b0, seed_2}),
+        .multiplicand (inverted_residue_3),
+        .multiplier   ({1'b0, seed_3}),
         .negate       (1'b0),
         .addend       (step_addend),
         .sum          (step_sum),
@@ -112,12 +132,12 @@ module spc_reciprocal (
     );
 
     always_ff @(posedge step_clock) begin
-        step_sum_3 <= step_sum;
-        step_carry_3 <= step_carry;
+        step_sum_4 <= step_sum;
+        step_carry_4 <= step_carry;
     end
 
     // round(y0 r, 30), exactly one for a single spur
-    assign {step_result, unused_step} = step_sum_3 + step_carry_3;
+    assign {step_result, unused_step} = step_sum_4 + step_carry_4;
 
     always_ff @(posedge result_clock) begin
         reciprocal <= single ? 17'd16384 : step_result;

@@ -36,20 +36,25 @@ module spc_tracker #(
 
     localparam int PAIRS = SPURS / 2;
 
-    // Cycles of a frame, counted from its start at the edge two before the row read.
-    // The dump D is at age 10.
-    localparam logic [4:0] READ_AGE = 5'd0;
-    localparam logic [4:0] CAPTURE_AGE = 5'd2;
-    localparam logic [4:0] RETIRE_AGE = 5'd3;
-    localparam logic [4:0] CONTROL_AGE = 5'd9;
-    localparam logic [4:0] ACCUMULATE_AGE = 5'd11;
-    localparam logic [4:0] SLOT_AGE = 5'd13;
-    localparam logic [4:0] WRITE_AGE = 5'(22 + SPURS);
-    localparam logic [4:0] LOAD_AGE = 5'(23 + SPURS);
-    localparam logic [4:0] LAST_AGE = 5'(24 + SPURS);
+    // Cycles of a frame, counted from its start at the edge four before the row read X, so
+    // that the add-back has the applied gains early enough. The dump D is at age 12, and a
+    // cycle named here ends at the edge one higher.
+    localparam logic [4:0] HOLD_AGE = 5'd1;
+    localparam logic [4:0] READ_AGE = 5'd2;
+    localparam logic [4:0] CAPTURE_AGE = 5'd4;
+    localparam logic [4:0] RETIRE_AGE = 5'd5;
+    localparam logic [4:0] CANCEL_AGE = 5'd5;
+    localparam logic [4:0] CONTROL_AGE = 5'd11;
+    localparam logic [4:0] BIN_AGE = 5'd12;
+    localparam logic [4:0] STORE_AGE = 5'd13;
+    localparam logic [4:0] ACCUMULATE_AGE = 5'd14;
+    localparam logic [4:0] SLOT_AGE = 5'd15;
+    localparam logic [4:0] WRITE_AGE = 5'(24 + SPURS);
+    localparam logic [4:0] LOAD_AGE = 5'(25 + SPURS);
+    localparam logic [4:0] LAST_AGE = 5'(26 + SPURS);
 
-    // the first frame starts 59 cycles after the switch pulse, then one every 32
-    localparam logic [5:0] START_COUNT = 6'd58;
+    // the first frame starts 57 cycles after the switch pulse, then one every 32
+    localparam logic [5:0] START_COUNT = 6'd56;
 
     logic                   running;
     logic [5:0]             schedule_count;
@@ -70,6 +75,7 @@ module spc_tracker #(
     logic                   gain_load_q;
     logic                   row_hold_q;
 
+    logic                   prepare;
     logic                   start;
     logic                   cancel;
     logic                   live;
@@ -99,8 +105,9 @@ module spc_tracker #(
     logic [23:0]            result_applied;
 
     // frame schedule
+    assign prepare = running && schedule_count == START_COUNT - 6'd1 && first_pending;
     assign start = running && schedule_count == START_COUNT && !switch_pulse;
-    assign cancel = switch_pulse && frame_active && age <= RETIRE_AGE;
+    assign cancel = switch_pulse && frame_active && age <= CANCEL_AGE;
     assign live = frame_active && !cancel;
 
     always_ff @(posedge clk) begin
@@ -195,10 +202,10 @@ module spc_tracker #(
             row_hold_q <= 1'b0;
         end else begin
             context_read_q <= live && age == READ_AGE;
-            history_write_q <= live && age == ACCUMULATE_AGE;
+            history_write_q <= live && age == STORE_AGE;
             context_write_q <= live && age == WRITE_AGE;
             gain_load_q <= live && age == LOAD_AGE && load_allowed && !switch_pulse;
-            if (start) begin
+            if (live && age == HOLD_AGE) begin
                 row_hold_q <= 1'b1;
             end else if (cancel || (frame_active && age == LOAD_AGE)) begin
                 row_hold_q <= 1'b0;
@@ -222,7 +229,7 @@ module spc_tracker #(
 
     always_ff @(posedge clk) begin
         if (rst_n && bin_valid) begin
-            assert (frame_active && age == ACCUMULATE_AGE - 5'd1 && bin_first == frame_first);
+            assert (frame_active && age == BIN_AGE && bin_first == frame_first);
         end
     end
 
@@ -230,6 +237,7 @@ module spc_tracker #(
     spc_tracker_plan #(.SPURS(SPURS), .PAIRS(PAIRS)) u_plan (
         .clk              (clk),
         .scan_en          (scan_en),
+        .prepare          (prepare),
         .load             (start && first_pending),
         .descriptor       (active_descriptor),
         .enable           (plan_enable),
@@ -344,6 +352,7 @@ module spc_tracker #(
         .capture           (capture),
         .retire            (live && age == RETIRE_AGE),
         .bin_load          (bin_valid),
+        .store             (live && age == STORE_AGE),
         .accumulate        (live && age == ACCUMULATE_AGE),
         .first             (frame_first),
         .full              (window_full),
@@ -355,7 +364,7 @@ module spc_tracker #(
         .history_value     (history_write_data)
     );
 
-    // solve, one spur a cycle from D + 3
+    // solve, one spur a cycle from D + 3, each spur's gain state and applied gain back at D + 13 + j
     assign slot_valid = live && age >= SLOT_AGE && age < SLOT_AGE + 5'(SPURS);
     assign slot = slot_valid ? 2'(age - SLOT_AGE) : 2'd0;
 

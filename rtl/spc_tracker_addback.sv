@@ -22,130 +22,157 @@ module spc_tracker_addback #(
 );
 
     // window sums over the segments of a bin with one applied gain each
-    localparam int WEIGHT_0 = SPURS == 2 ? 3872 : SPURS == 3 ? 4300 : 4746;
-    localparam int WEIGHT_1 = SPURS == 2 ? 12224 : SPURS == 3 ? 11880 : 11500;
-    localparam int WEIGHT_2 = SPURS == 2 ? 288 : SPURS == 3 ? 204 : 138;
+    localparam logic [15:0] WEIGHT_0 = SPURS == 2 ? 16'd3872 : SPURS == 3 ? 16'd4300 : 16'd4746;
+    localparam logic [15:0] WEIGHT_1 = SPURS == 2 ? 16'd12224 : SPURS == 3 ? 16'd11880 : 16'd11500;
+    localparam logic [15:0] WEIGHT_2 = SPURS == 2 ? 16'd288 : SPURS == 3 ? 16'd204 : 16'd138;
 
-    // cycles of the frame, counted from its start
+    // cycles of the frame, counted from its start four cycles before the row read
     localparam int LOOKUP_AGE = 1;
     localparam int COVARIANCE_AGE = 2 * PAIRS + 1;
     localparam int COUPLING_AGE = 2 * PAIRS + 2;
-    localparam int ROTATE_AGE = SPURS;
+    localparam int ROTATE_AGE = SPURS + 1;
 
-    logic                      snapshot_clock;
-    logic                      phase_clock;
-    logic                      covariance_clock;
-    logic                      coupling_rows_clock;
-    logic                      rotate_clock;
-    logic                      lead_clock;
+    // spur info for the rotation: spur, partner, conjugate, pair
+    localparam int INFO = PAIRS + 5;
 
-    logic [SPURS*24-1:0]       snapshot_0;
-    logic [SPURS*24-1:0]       snapshot_1;
-    logic [SPURS*24-1:0]       snapshot_2;
-    logic [PAIRS*32-1:0]       phase;
-    logic [PAIRS*10-1:0]       old_index;
-    logic [PAIRS*24-1:0]       phasor;
-    logic [PAIRS*24-1:0]       old_phasor;
-    logic [PAIRS*40-1:0]       covariance;
-    logic [SPURS*24-1:0]       weighted;
-    logic [30:0]               coupling_sum_i;
-    logic [30:0]               coupling_carry_i;
-    logic [30:0]               coupling_sum_q;
-    logic [30:0]               coupling_carry_q;
-    logic [23:0]               rotation_sum_i;
-    logic [23:0]               rotation_carry_i;
-    logic [23:0]               rotation_sum_q;
-    logic [23:0]               rotation_carry_q;
-    logic [24:0]               lead_sum_i;
-    logic [24:0]               lead_carry_i;
-    logic [24:0]               lead_sum_q;
-    logic [24:0]               lead_carry_q;
+    logic                  snapshot_clock;
+    logic                  phase_clock;
+    logic                  covariance_clock;
+    logic                  coupling_rows_clock;
+    logic                  weight_rows_clock;
+    logic                  rotate_info_clock;
+    logic                  rotation_rows_clock;
+    logic                  rotation_clock;
+    logic                  lead_rows_clock;
 
-    logic                      phase_step;
-    logic                      lookup_step;
-    logic [4:0]                lookup_item;
-    logic                      covariance_step;
-    logic                      coupling_rows_step;
-    logic [4:0]                coupling_rows_pair;
-    logic                      coupling_step;
-    logic [4:0]                coupling_pair;
-    logic                      weight_step;
-    logic [1:0]                weight_spur;
-    logic                      rotate_step;
-    logic [1:0]                rotate_spur;
-    logic                      lead_step;
-    logic [1:0]                lead_spur;
-    logic                      addend_step;
-    logic [1:0]                addend_spur;
+    logic                  phase_step;
+    logic                  lookup_step;
+    logic [1:0]            lookup_item;
+    logic                  covariance_step;
+    logic                  coupling_rows_step;
+    logic [1:0]            coupling_rows_pair;
+    logic                  coupling_step;
+    logic [1:0]            coupling_pair;
+    logic                  weight_rows_step;
+    logic [1:0]            weight_rows_spur;
+    logic                  weight_step;
+    logic [1:0]            weight_spur;
+    logic                  rotate_info_step;
+    logic [1:0]            rotate_info_spur;
+    logic                  rotation_rows_step;
+    logic                  rotation_step;
+    logic                  lead_rows_step;
+    logic                  addend_step;
 
-    logic [30:0]               coupling_row_sum_i;
-    logic [30:0]               coupling_row_carry_i;
-    logic [30:0]               coupling_row_sum_q;
-    logic [30:0]               coupling_row_carry_q;
-    logic [23:0]               rotation_row_sum_i;
-    logic [23:0]               rotation_row_carry_i;
-    logic [23:0]               rotation_row_sum_q;
-    logic [23:0]               rotation_row_carry_q;
-    logic [24:0]               lead_row_sum_i;
-    logic [24:0]               lead_row_carry_i;
-    logic [24:0]               lead_row_sum_q;
-    logic [24:0]               lead_row_carry_q;
-    logic [9:0]                lookup_index;
-    logic signed [11:0]        cosine;
-    logic signed [11:0]        sine;
-    logic [11:0]               coupling_rho;
-    logic [39:0]               coupling_covariance;
-    logic [15:0]               coupling_i;
-    logic [15:0]               coupling_q;
-    logic [14:0]               unused_coupling_i;
-    logic [14:0]               unused_coupling_q;
-    logic signed [11:0]        weight_0_i;
-    logic signed [11:0]        weight_1_i;
-    logic signed [11:0]        weight_2_i;
-    logic signed [11:0]        weight_0_q;
-    logic signed [11:0]        weight_1_q;
-    logic signed [11:0]        weight_2_q;
-    logic signed [27:0]        weighted_sum_i;
-    logic signed [27:0]        weighted_sum_q;
-    logic [11:0]               weighted_i;
-    logic [11:0]               weighted_q;
-    logic [1:0]                unused_weighted_sign_i;
-    logic [1:0]                unused_weighted_sign_q;
-    logic [13:0]               unused_weighted_fraction_i;
-    logic [13:0]               unused_weighted_fraction_q;
-    logic [23:0]               rotate_phasor;
-    logic [23:0]               rotate_gain;
-    logic                      rotate_conjugate;
-    logic [12:0]               rotation_i;
-    logic [12:0]               rotation_q;
-    logic [10:0]               unused_rotation_i;
-    logic [10:0]               unused_rotation_q;
-    logic [11:0]               lead_rho;
-    logic [23:0]               lead_gain;
-    logic [24:0]               lead_addend_i;
-    logic [24:0]               lead_addend_q;
-    logic [13:0]               addend_i;
-    logic [13:0]               addend_q;
-    logic [10:0]               unused_addend_i;
-    logic [10:0]               unused_addend_q;
+    logic [SPURS*24-1:0]   snapshot_0;
+    logic [SPURS*24-1:0]   snapshot_1;
+    logic [SPURS*24-1:0]   snapshot_2;
+    logic [PAIRS*32-1:0]   phase;
+    logic [PAIRS*10-1:0]   old_index;
+    logic [PAIRS*10-1:0]   phase_top;
+    logic [PAIRS*24-1:0]   phasor;
+    logic [PAIRS*24-1:0]   old_phasor;
+    logic [PAIRS*40-1:0]   covariance;
+    logic [SPURS*24-1:0]   weighted;
+
+    logic [9:0]            lookup_new_index;
+    logic [9:0]            lookup_old_index;
+    logic [9:0]            lookup_index;
+    logic signed [11:0]    cosine;
+    logic signed [11:0]    sine;
+
+    logic [11:0]           coupling_rho;
+    logic [39:0]           coupling_covariance;
+    logic [30:0]           coupling_row_sum_i;
+    logic [30:0]           coupling_row_carry_i;
+    logic [30:0]           coupling_row_sum_q;
+    logic [30:0]           coupling_row_carry_q;
+    logic [30:0]           coupling_sum_i;
+    logic [30:0]           coupling_carry_i;
+    logic [30:0]           coupling_sum_q;
+    logic [30:0]           coupling_carry_q;
+    logic [15:0]           coupling_i;
+    logic [15:0]           coupling_q;
+    logic [14:0]           unused_coupling_i;
+    logic [14:0]           unused_coupling_q;
+
+    logic [23:0]           weight_0;
+    logic [23:0]           weight_1;
+    logic [23:0]           weight_2;
+    logic [27:0]           weight_row_sum_i;
+    logic [27:0]           weight_row_carry_i;
+    logic [27:0]           weight_row_sum_q;
+    logic [27:0]           weight_row_carry_q;
+    logic [27:0]           weight_sum_i;
+    logic [27:0]           weight_carry_i;
+    logic [27:0]           weight_sum_q;
+    logic [27:0]           weight_carry_q;
+    logic [11:0]           weighted_i;
+    logic [11:0]           weighted_q;
+    logic [1:0]            unused_weighted_sign_i;
+    logic [1:0]            unused_weighted_sign_q;
+    logic [13:0]           unused_weighted_fraction_i;
+    logic [13:0]           unused_weighted_fraction_q;
+
+    logic [SPURS*INFO-1:0] spur_entries;
+    logic [INFO-1:0]       rotate_entry;
+    logic [INFO-1:0]       rotate_info;
+    logic [INFO-1:0]       rotation_info;
+    logic [INFO-1:0]       value_info;
+    logic [1:0]            lead_spur;
+    logic [23:0]           rotate_phasor;
+    logic [23:0]           rotate_gain;
+    logic [23:0]           rotation_row_sum_i;
+    logic [23:0]           rotation_row_carry_i;
+    logic [23:0]           rotation_row_sum_q;
+    logic [23:0]           rotation_row_carry_q;
+    logic [23:0]           rotation_sum_i;
+    logic [23:0]           rotation_carry_i;
+    logic [23:0]           rotation_sum_q;
+    logic [23:0]           rotation_carry_q;
+    logic [12:0]           rotation_i;
+    logic [12:0]           rotation_q;
+    logic [10:0]           unused_rotation_i;
+    logic [10:0]           unused_rotation_q;
+    logic [12:0]           value_i;
+    logic [12:0]           value_q;
+
+    logic [11:0]           lead_rho;
+    logic [23:0]           lead_gain;
+    logic [24:0]           lead_addend_i;
+    logic [24:0]           lead_addend_q;
+    logic [24:0]           lead_row_sum_i;
+    logic [24:0]           lead_row_carry_i;
+    logic [24:0]           lead_row_sum_q;
+    logic [24:0]           lead_row_carry_q;
+    logic [24:0]           lead_sum_i;
+    logic [24:0]           lead_carry_i;
+    logic [24:0]           lead_sum_q;
+    logic [24:0]           lead_carry_q;
+    logic [13:0]           addend_i;
+    logic [13:0]           addend_q;
+    logic [10:0]           unused_addend_i;
+    logic [10:0]           unused_addend_q;
 
     // schedule, with every index held in range outside its cycles
     assign phase_step = live && age == 5'd0;
     assign lookup_step = live && age >= 5'(LOOKUP_AGE) && age < 5'(LOOKUP_AGE + 2 * PAIRS);
-    assign lookup_item = lookup_step ? age - 5'(LOOKUP_AGE) : 5'd0;
+    assign lookup_item = lookup_step ? 2'(age - 5'(LOOKUP_AGE)) : 2'd0;
     assign covariance_step = live && age == 5'(COVARIANCE_AGE);
     assign coupling_rows_step = live && age >= 5'(COUPLING_AGE) && age < 5'(COUPLING_AGE + PAIRS);
-    assign coupling_rows_pair = coupling_rows_step ? age - 5'(COUPLING_AGE) : 5'd0;
+    assign coupling_rows_pair = coupling_rows_step ? 2'(age - 5'(COUPLING_AGE)) : 2'd0;
     assign coupling_step = live && age >= 5'(COUPLING_AGE + 1) && age < 5'(COUPLING_AGE + 1 + PAIRS);
-    assign coupling_pair = coupling_step ? age - 5'(COUPLING_AGE + 1) : 5'd0;
-    assign weight_step = live && age < 5'(SPURS);
-    assign weight_spur = weight_step ? 2'(age) : 2'd0;
-    assign rotate_step = live && age >= 5'(ROTATE_AGE) && age < 5'(ROTATE_AGE + SPURS);
-    assign rotate_spur = rotate_step ? 2'(age - 5'(ROTATE_AGE)) : 2'd0;
-    assign lead_step = live && age >= 5'(ROTATE_AGE + 1) && age < 5'(ROTATE_AGE + 1 + SPURS);
-    assign lead_spur = lead_step ? 2'(age - 5'(ROTATE_AGE + 1)) : 2'd0;
-    assign addend_step = live && age >= 5'(ROTATE_AGE + 2) && age < 5'(ROTATE_AGE + 2 + SPURS);
-    assign addend_spur = addend_step ? 2'(age - 5'(ROTATE_AGE + 2)) : 2'd0;
+    assign coupling_pair = coupling_step ? 2'(age - 5'(COUPLING_AGE + 1)) : 2'd0;
+    assign weight_rows_step = live && age < 5'(SPURS);
+    assign weight_rows_spur = weight_rows_step ? 2'(age) : 2'd0;
+    assign weight_step = live && age >= 5'd1 && age < 5'(1 + SPURS);
+    assign weight_spur = weight_step ? 2'(age - 5'd1) : 2'd0;
+    assign rotate_info_step = live && age >= 5'(ROTATE_AGE - 1) && age < 5'(ROTATE_AGE - 1 + SPURS);
+    assign rotate_info_spur = rotate_info_step ? 2'(age - 5'(ROTATE_AGE - 1)) : 2'd0;
+    assign rotation_rows_step = live && age >= 5'(ROTATE_AGE) && age < 5'(ROTATE_AGE + SPURS);
+    assign rotation_step = live && age >= 5'(ROTATE_AGE + 1) && age < 5'(ROTATE_AGE + 1 + SPURS);
+    assign lead_rows_step = live && age >= 5'(ROTATE_AGE + 2) && age < 5'(ROTATE_AGE + 2 + SPURS);
+    assign addend_step = live && age >= 5'(ROTATE_AGE + 3) && age < 5'(ROTATE_AGE + 3 + SPURS);
 
     // applied gains of the last three frames, all three the switch's gains at the first frame
     spc_clock_gate u_snapshot_gate (
@@ -183,11 +210,24 @@ module spc_tracker_addback #(
             phase[pair*32 +: 32] <= base + (difference << 6);
             old_index[pair*10 +: 10] <= old_top;
         end
+
+        assign phase_top[pair*10 +: 10] = phase[pair*32+22 +: 10];
     end
 
     // phasor lookups, new and old of each pair in turn
-    assign lookup_index = lookup_item[0] ? old_index[32'(lookup_item[4:1])*10 +: 10]
-                                         : phase[32'(lookup_item[4:1])*32+22 +: 10];
+    spc_select #(.COUNT(PAIRS), .WIDTH(10)) u_new_index_select (
+        .values   (phase_top),
+        .index    ({1'b0, lookup_item[1]}),
+        .selected (lookup_new_index)
+    );
+
+    spc_select #(.COUNT(PAIRS), .WIDTH(10)) u_old_index_select (
+        .values   (old_index),
+        .index    ({1'b0, lookup_item[1]}),
+        .selected (lookup_old_index)
+    );
+
+    assign lookup_index = lookup_item[0] ? lookup_old_index : lookup_new_index;
 
     spc_quarter_wave u_quarter_wave (
         .index  (lookup_index),
@@ -203,14 +243,14 @@ module spc_tracker_addback #(
 
         spc_clock_gate u_phasor_gate (
             .clk         (clk),
-            .enable      (lookup_step && lookup_item == 5'(2 * pair)),
+            .enable      (lookup_step && lookup_item == 2'(2 * pair)),
             .test_enable (scan_en),
             .gated_clk   (phasor_clock)
         );
 
         spc_clock_gate u_old_phasor_gate (
             .clk         (clk),
-            .enable      (lookup_step && lookup_item == 5'(2 * pair + 1)),
+            .enable      (lookup_step && lookup_item == 2'(2 * pair + 1)),
             .test_enable (scan_en),
             .gated_clk   (old_phasor_clock)
         );
@@ -257,8 +297,17 @@ module spc_tracker_addback #(
     end
 
     // cf = round(rho C, 15), one pair a cycle
-    assign coupling_rho = rho[32'(coupling_rows_pair)*12 +: 12];
-    assign coupling_covariance = covariance[32'(coupling_rows_pair)*40 +: 40];
+    spc_select #(.COUNT(PAIRS), .WIDTH(12)) u_coupling_rho_select (
+        .values   (rho),
+        .index    (coupling_rows_pair),
+        .selected (coupling_rho)
+    );
+
+    spc_select #(.COUNT(PAIRS), .WIDTH(40)) u_coupling_covariance_select (
+        .values   (covariance),
+        .index    (coupling_rows_pair),
+        .selected (coupling_covariance)
+    );
 
     spc_clock_gate u_coupling_rows_gate (
         .clk         (clk),
@@ -311,7 +360,7 @@ module spc_tracker_addback #(
 
         spc_clock_gate u_coupling_gate (
             .clk         (clk),
-            .enable      (coupling_step && coupling_pair == 5'(pair)),
+            .enable      (coupling_step && coupling_pair == 2'(pair)),
             .test_enable (scan_en),
             .gated_clk   (coupling_clock)
         );
@@ -324,19 +373,70 @@ module spc_tracker_addback #(
     end
 
     // g_hat = round(W0 a0 + W1 a1 + W2 a2, 14), one spur a cycle
-    assign weight_0_i = snapshot_0[32'(weight_spur)*24 +: 12];
-    assign weight_1_i = snapshot_1[32'(weight_spur)*24 +: 12];
-    assign weight_2_i = snapshot_2[32'(weight_spur)*24 +: 12];
-    assign weight_0_q = snapshot_0[32'(weight_spur)*24+12 +: 12];
-    assign weight_1_q = snapshot_1[32'(weight_spur)*24+12 +: 12];
-    assign weight_2_q = snapshot_2[32'(weight_spur)*24+12 +: 12];
-    assign weighted_sum_i = 28'(WEIGHT_0) * 28'(weight_0_i) + 28'(WEIGHT_1) * 28'(weight_1_i)
-                          + 28'(WEIGHT_2) * 28'(weight_2_i) + 28'sd8192;
-    assign weighted_sum_q = 28'(WEIGHT_0) * 28'(weight_0_q) + 28'(WEIGHT_1) * 28'(weight_1_q)
-                          + 28'(WEIGHT_2) * 28'(weight_2_q) + 28'sd8192;
+    spc_select #(.COUNT(SPURS), .WIDTH(24)) u_snapshot_0_select (
+        .values   (snapshot_0),
+        .index    (weight_rows_spur),
+        .selected (weight_0)
+    );
 
-    assign {unused_weighted_sign_i, weighted_i, unused_weighted_fraction_i} = weighted_sum_i;
-    assign {unused_weighted_sign_q, weighted_q, unused_weighted_fraction_q} = weighted_sum_q;
+    spc_select #(.COUNT(SPURS), .WIDTH(24)) u_snapshot_1_select (
+        .values   (snapshot_1),
+        .index    (weight_rows_spur),
+        .selected (weight_1)
+    );
+
+    spc_select #(.COUNT(SPURS), .WIDTH(24)) u_snapshot_2_select (
+        .values   (snapshot_2),
+        .index    (weight_rows_spur),
+        .selected (weight_2)
+    );
+
+    spc_clock_gate u_weight_rows_gate (
+        .clk         (clk),
+        .enable      (weight_rows_step),
+        .test_enable (scan_en),
+        .gated_clk   (weight_rows_clock)
+    );
+
+    spc_multiply_add #(
+        .TERMS              (3),
+        .MULTIPLICAND_WIDTH (12),
+        .MULTIPLIER_WIDTH   (16),
+        .WIDTH              (28),
+        .OFFSET             (28'd8192)
+    ) u_weight_i (
+        .multiplicand ({weight_2[11:0], weight_1[11:0], weight_0[11:0]}),
+        .multiplier   ({WEIGHT_2, WEIGHT_1, WEIGHT_0}),
+        .negate       (3'b000),
+        .addend       (28'd0),
+        .sum          (weight_row_sum_i),
+        .carry        (weight_row_carry_i)
+    );
+
+    spc_multiply_add #(
+        .TERMS              (3),
+        .MULTIPLICAND_WIDTH (12),
+        .MULTIPLIER_WIDTH   (16),
+        .WIDTH              (28),
+        .OFFSET             (28'd8192)
+    ) u_weight_q (
+        .multiplicand ({weight_2[23:12], weight_1[23:12], weight_0[23:12]}),
+        .multiplier   ({WEIGHT_2, WEIGHT_1, WEIGHT_0}),
+        .negate       (3'b000),
+        .addend       (28'd0),
+        .sum          (weight_row_sum_q),
+        .carry        (weight_row_carry_q)
+    );
+
+    always_ff @(posedge weight_rows_clock) begin
+        weight_sum_i <= weight_row_sum_i;
+        weight_carry_i <= weight_row_carry_i;
+        weight_sum_q <= weight_row_sum_q;
+        weight_carry_q <= weight_row_carry_q;
+    end
+
+    assign {unused_weighted_sign_i, weighted_i, unused_weighted_fraction_i} = weight_sum_i + weight_carry_i;
+    assign {unused_weighted_sign_q, weighted_q, unused_weighted_fraction_q} = weight_sum_q + weight_carry_q;
 
     for (genvar spur = 0; spur < SPURS; spur++) begin : g_weighted
         logic        weighted_clock;
@@ -356,31 +456,56 @@ module spc_tracker_addback #(
         assign weighted[spur*24 +: 24] = value;
     end
 
-    // partner tone rotated by the phasor, conjugate for the upper spur
-    function automatic logic [23:0] pair_phasor(
-        logic [1:0]             spur,
-        logic [SPURS*PAIRS-1:0] selects,
-        logic [PAIRS*24-1:0]    values
+    // The rotation operands are picked a cycle ahead, so that the rotation stage has one
+    // select level in front of its partial products.
+    for (genvar spur = 0; spur < SPURS; spur++) begin : g_spur_entry
+        assign spur_entries[spur*INFO +: INFO] = {
+            pair_select[spur*PAIRS +: PAIRS],
+            upper[spur],
+            partner[spur*2 +: 2],
+            2'(spur)
+        };
+    end
+
+    spc_select #(.COUNT(SPURS), .WIDTH(INFO)) u_rotate_entry_select (
+        .values   (spur_entries),
+        .index    (rotate_info_spur),
+        .selected (rotate_entry)
     );
-        logic [23:0] selected;
-        selected = '0;
+
+    spc_clock_gate u_rotate_info_gate (
+        .clk         (clk),
+        .enable      (rotate_info_step),
+        .test_enable (scan_en),
+        .gated_clk   (rotate_info_clock)
+    );
+
+    always_ff @(posedge rotate_info_clock) begin
+        rotate_info <= rotate_entry;
+    end
+
+    // partner tone rotated by the phasor, conjugate for the upper spur
+    spc_select #(.COUNT(SPURS), .WIDTH(24)) u_rotate_gain_select (
+        .values   (weighted),
+        .index    (rotate_info[3:2]),
+        .selected (rotate_gain)
+    );
+
+    // a single spur selects no pair and so rotates nothing
+    always_comb begin
+        rotate_phasor = '0;
         for (int pair = 0; pair < PAIRS; pair++) begin
-            if (selects[32'(spur)*PAIRS+pair]) begin
-                selected = selected | values[pair*24 +: 24];
+            if (rotate_info[INFO-PAIRS+pair]) begin
+                rotate_phasor = rotate_phasor | phasor[pair*24 +: 24];
             end
         end
-        return selected;
-    endfunction
+    end
 
-    assign rotate_phasor = pair_phasor(rotate_spur, pair_select, phasor);
-    assign rotate_gain = weighted[32'(partner[32'(rotate_spur)*2 +: 2])*24 +: 24];
-    assign rotate_conjugate = upper[32'(rotate_spur)];
-
-    spc_clock_gate u_rotate_gate (
+    spc_clock_gate u_rotation_rows_gate (
         .clk         (clk),
-        .enable      (rotate_step),
+        .enable      (rotation_rows_step),
         .test_enable (scan_en),
-        .gated_clk   (rotate_clock)
+        .gated_clk   (rotation_rows_clock)
     );
 
     spc_multiply_add #(
@@ -391,7 +516,7 @@ module spc_tracker_addback #(
     ) u_rotation_i (
         .multiplicand (rotate_gain),
         .multiplier   (rotate_phasor),
-        .negate       ({~rotate_conjugate, 1'b0}),
+        .negate       ({~rotate_info[4], 1'b0}),
         .addend       (24'd1024),
         .sum          (rotation_row_sum_i),
         .carry        (rotation_row_carry_i)
@@ -405,40 +530,61 @@ module spc_tracker_addback #(
     ) u_rotation_q (
         .multiplicand ({rotate_gain[11:0], rotate_gain[23:12]}),
         .multiplier   (rotate_phasor),
-        .negate       ({rotate_conjugate, 1'b0}),
+        .negate       ({rotate_info[4], 1'b0}),
         .addend       (24'd1024),
         .sum          (rotation_row_sum_q),
         .carry        (rotation_row_carry_q)
     );
 
-    always_ff @(posedge rotate_clock) begin
+    always_ff @(posedge rotation_rows_clock) begin
         rotation_sum_i <= rotation_row_sum_i;
         rotation_carry_i <= rotation_row_carry_i;
         rotation_sum_q <= rotation_row_sum_q;
         rotation_carry_q <= rotation_row_carry_q;
+        rotation_info <= rotate_info;
+    end
+
+    // v = round(rot, 11)
+    assign {rotation_i, unused_rotation_i} = rotation_sum_i + rotation_carry_i;
+    assign {rotation_q, unused_rotation_q} = rotation_sum_q + rotation_carry_q;
+
+    spc_clock_gate u_rotation_gate (
+        .clk         (clk),
+        .enable      (rotation_step),
+        .test_enable (scan_en),
+        .gated_clk   (rotation_clock)
+    );
+
+    always_ff @(posedge rotation_clock) begin
+        value_i <= rotation_i;
+        value_q <= rotation_q;
+        value_info <= rotation_info;
     end
 
     // lead = round(rho v, 11) with g_hat added in, rho zero for a single spur
-    assign {rotation_i, unused_rotation_i} = rotation_sum_i + rotation_carry_i;
-    assign {rotation_q, unused_rotation_q} = rotation_sum_q + rotation_carry_q;
-    assign lead_gain = weighted[32'(lead_spur)*24 +: 24];
-    assign lead_addend_i = {{2{lead_gain[11]}}, lead_gain[11:0], 11'd1024};
-    assign lead_addend_q = {{2{lead_gain[23]}}, lead_gain[23:12], 11'd1024};
+    spc_select #(.COUNT(SPURS), .WIDTH(24)) u_lead_gain_select (
+        .values   (weighted),
+        .index    (value_info[1:0]),
+        .selected (lead_gain)
+    );
 
     always_comb begin
         lead_rho = '0;
         for (int pair = 0; pair < PAIRS; pair++) begin
-            if (pair_select[32'(lead_spur)*PAIRS+pair]) begin
+            if (value_info[INFO-PAIRS+pair]) begin
                 lead_rho = lead_rho | rho[pair*12 +: 12];
             end
         end
     end
 
-    spc_clock_gate u_lead_gate (
+    assign lead_addend_i = {{2{lead_gain[11]}}, lead_gain[11:0], 11'd1024};
+    assign lead_addend_q = {{2{lead_gain[23]}}, lead_gain[23:12], 11'd1024};
+
+    spc_clock_gate u_lead_rows_gate (
         .clk         (clk),
-        .enable      (lead_step),
+        .enable      (lead_rows_step),
         .test_enable (scan_en),
-        .gated_clk   (lead_clock)
+        .gated_clk   (lead_rows_clock)
     );
 
     spc_multiply_add #(
@@ -447,7 +593,7 @@ module spc_tracker_addback #(
         .MULTIPLIER_WIDTH   (12),
         .WIDTH              (25)
     ) u_lead_i (
-        .multiplicand (rotation_i),
+        .multiplicand (value_i),
         .multiplier   (lead_rho),
         .negate       (1'b0),
         .addend       (lead_addend_i),
@@ -461,7 +607,7 @@ module spc_tracker_addback #(
         .MULTIPLIER_WIDTH   (12),
         .WIDTH              (25)
     ) u_lead_q (
-        .multiplicand (rotation_q),
+        .multiplicand (value_q),
         .multiplier   (lead_rho),
         .negate       (1'b0),
         .addend       (lead_addend_q),
@@ -469,11 +615,12 @@ module spc_tracker_addback #(
         .carry        (lead_row_carry_q)
     );
 
-    always_ff @(posedge lead_clock) begin
+    always_ff @(posedge lead_rows_clock) begin
         lead_sum_i <= lead_row_sum_i;
         lead_carry_i <= lead_row_carry_i;
         lead_sum_q <= lead_row_sum_q;
         lead_carry_q <= lead_row_carry_q;
+        lead_spur <= value_info[1:0];
     end
 
     // g_hat + lead
@@ -486,7 +633,7 @@ module spc_tracker_addback #(
 
         spc_clock_gate u_addend_gate (
             .clk         (clk),
-            .enable      (addend_step && addend_spur == 2'(spur)),
+            .enable      (addend_step && lead_spur == 2'(spur)),
             .test_enable (scan_en),
             .gated_clk   (addend_clock)
         );

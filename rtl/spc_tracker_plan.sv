@@ -4,6 +4,7 @@ module spc_tracker_plan #(
 ) (
     input  logic                   clk,
     input  logic                   scan_en,
+    input  logic                   prepare,
     input  logic                   load,
     input  logic [SPURS*64-1:0]    descriptor,
     output logic [SPURS-1:0]       enable,
@@ -15,6 +16,7 @@ module spc_tracker_plan #(
     output logic [PAIRS*16-1:0]    start_difference
 );
 
+    logic                   decode_clock;
     logic                   plan_clock;
 
     logic [SPURS-1:0]       spur_enable;
@@ -26,6 +28,20 @@ module spc_tracker_plan #(
     logic [PAIRS*12-1:0]    pair_rho;
     logic [PAIRS*32-1:0]    pair_step_difference;
     logic [PAIRS*16-1:0]    pair_start_difference;
+
+    logic [SPURS-1:0]       decoded_enable;
+    logic [SPURS-1:0]       decoded_upper;
+    logic [SPURS*2-1:0]     decoded_partner;
+    logic [SPURS*PAIRS-1:0] decoded_pair;
+
+    // The pairs are decoded a cycle before the frame that takes the plan, and the differences
+    // are formed at its start, so that neither step holds both the decode and a 32-bit add.
+    spc_clock_gate u_decode_gate (
+        .clk         (clk),
+        .enable      (prepare),
+        .test_enable (scan_en),
+        .gated_clk   (decode_clock)
+    );
 
     spc_clock_gate u_plan_gate (
         .clk         (clk),
@@ -91,6 +107,13 @@ module spc_tracker_plan #(
         end
     end
 
+    always_ff @(posedge decode_clock) begin
+        decoded_enable <= spur_enable;
+        decoded_upper <= spur_upper;
+        decoded_partner <= spur_partner;
+        decoded_pair <= spur_pair;
+    end
+
     // partner differences and the clamped coupling
     always_comb begin
         for (int pair = 0; pair < PAIRS; pair++) begin
@@ -105,12 +128,12 @@ module spc_tracker_plan #(
             upper_start = '0;
             coupling = '0;
             for (int s = 0; s < SPURS; s++) begin
-                if (spur_pair[s*PAIRS+pair] && !spur_upper[s]) begin
+                if (decoded_pair[s*PAIRS+pair] && !decoded_upper[s]) begin
                     lower_step = lower_step | descriptor[s*64 +: 32];
                     lower_start = lower_start | descriptor[s*64+32 +: 16];
                     coupling = coupling | descriptor[s*64+52 +: 12];
                 end
-                if (spur_pair[s*PAIRS+pair] && spur_upper[s]) begin
+                if (decoded_pair[s*PAIRS+pair] && decoded_upper[s]) begin
                     upper_step = upper_step | descriptor[s*64 +: 32];
                     upper_start = upper_start | descriptor[s*64+32 +: 16];
                 end
@@ -128,13 +151,13 @@ module spc_tracker_plan #(
     end
 
     always_ff @(posedge plan_clock) begin
-        enable <= spur_enable;
-        upper <= spur_upper;
-        pair_select <= spur_pair;
+        enable <= decoded_enable;
+        upper <= decoded_upper;
+        partner <= decoded_partner;
+        pair_select <= decoded_pair;
         rho <= pair_rho;
         step_difference <= pair_step_difference;
         start_difference <= pair_start_difference;
-        partner <= spur_partner;
     end
 
 endmodule

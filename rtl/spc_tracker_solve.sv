@@ -22,157 +22,168 @@ module spc_tracker_solve #(
     output logic [23:0]            result_applied
 );
 
-    localparam int STAGES = 10;
+    localparam int STAGES = 9;
+    localparam int INFO = PAIRS + 7;
 
     // 2^30 + 2^13 - 1 less the squares has det in bits 30:14
     localparam logic [30:0] DETERMINANT_OFFSET = 31'h4000_1FFF;
 
-    logic [STAGES-1:0]   stage_valid;
-    logic [1:0]          stage_slot [STAGES];
-    logic                determinant_rows_clock;
-    logic                determinant_clock;
-    logic                numerator_rows_clock;
-    logic                numerator_clock;
-    logic                estimate_rows_clock;
-    logic                step_clock;
+    // slot info: slot, partner, conjugate, update, enable, pair
+    logic [SPURS*INFO-1:0] slot_entries;
+    logic [INFO-1:0]       slot_info;
+    logic [INFO-1:0]       stage_info [STAGES];
+    logic [STAGES-1:0]     stage_valid;
 
-    logic [31:0]         slot_coupling;
-    logic [30:0]         determinant_sum;
-    logic [30:0]         determinant_carry;
-    logic [16:0]         determinant;
-    logic [13:0]         unused_determinant;
-    logic [16:0]         reciprocal;
-    logic [1:0]          numerator_slot;
-    logic [1:0]          other_slot;
-    logic [31:0]         numerator_coupling;
-    logic [47:0]         own_sum;
-    logic [47:0]         other_sum;
-    logic                conjugate;
-    logic [40:0]         numerator_addend_i;
-    logic [40:0]         numerator_addend_q;
-    logic [40:0]         numerator_sum_i;
-    logic [40:0]         numerator_carry_i;
-    logic [40:0]         numerator_sum_q;
-    logic [40:0]         numerator_carry_q;
-    logic [25:0]         numerator_i;
-    logic [25:0]         numerator_q;
-    logic [14:0]         unused_numerator_i;
-    logic [14:0]         unused_numerator_q;
-    logic [55:0]         estimate_state;
-    logic [43:0]         estimate_addend_i;
-    logic [43:0]         estimate_addend_q;
-    logic [43:0]         estimate_sum_i;
-    logic [43:0]         estimate_carry_i;
-    logic [43:0]         estimate_sum_q;
-    logic [43:0]         estimate_carry_q;
-    logic signed [37:0]  estimate_step_i;
-    logic signed [37:0]  estimate_step_q;
-    logic [5:0]          unused_estimate_i;
-    logic [5:0]          unused_estimate_q;
-    logic [55:0]         update_state;
+    logic                  determinant_clock;
+    logic                  numerator_rows_clock;
+    logic                  numerator_clock;
+    logic                  estimate_rows_clock;
+    logic                  step_clock;
+    logic                  moved_clock;
 
-    logic [30:0]         determinant_sum_0;
-    logic [30:0]         determinant_carry_0;
-    logic [16:0]         determinant_1;
-    logic [40:0]         numerator_sum_i_6;
-    logic [40:0]         numerator_carry_i_6;
-    logic [40:0]         numerator_sum_q_6;
-    logic [40:0]         numerator_carry_q_6;
-    logic [16:0]         reciprocal_6;
-    logic [25:0]         numerator_i_7;
-    logic [25:0]         numerator_q_7;
-    logic [16:0]         reciprocal_7;
-    logic [43:0]         estimate_sum_i_8;
-    logic [43:0]         estimate_carry_i_8;
-    logic [43:0]         estimate_sum_q_8;
-    logic [43:0]         estimate_carry_q_8;
-    logic signed [37:0]  step_i_9;
-    logic signed [37:0]  step_q_9;
+    logic [31:0]           slot_coupling;
+    logic [30:0]           determinant_sum;
+    logic [30:0]           determinant_carry;
+    logic [16:0]           reciprocal;
+    logic [1:0]            numerator_slot;
+    logic [1:0]            other_slot;
+    logic                  conjugate;
+    logic [PAIRS-1:0]      numerator_pair;
+    logic [31:0]           numerator_coupling;
+    logic [47:0]           own_sum;
+    logic [47:0]           other_sum;
+    logic [40:0]           numerator_addend_i;
+    logic [40:0]           numerator_addend_q;
+    logic [40:0]           numerator_sum_i;
+    logic [40:0]           numerator_carry_i;
+    logic [40:0]           numerator_sum_q;
+    logic [40:0]           numerator_carry_q;
+    logic [25:0]           numerator_i;
+    logic [25:0]           numerator_q;
+    logic [14:0]           unused_numerator_i;
+    logic [14:0]           unused_numerator_q;
+    logic [55:0]           estimate_state;
+    logic [43:0]           estimate_addend_i;
+    logic [43:0]           estimate_addend_q;
+    logic [43:0]           estimate_sum_i;
+    logic [43:0]           estimate_carry_i;
+    logic [43:0]           estimate_sum_q;
+    logic [43:0]           estimate_carry_q;
+    logic signed [37:0]    estimate_step_i;
+    logic signed [37:0]    estimate_step_q;
+    logic [5:0]            unused_estimate_i;
+    logic [5:0]            unused_estimate_q;
+    logic [55:0]           moved_state;
+    logic [55:0]           update_state;
+
+    logic [30:0]           determinant_sum_0;
+    logic [30:0]           determinant_carry_0;
+    logic [40:0]           numerator_sum_i_4;
+    logic [40:0]           numerator_carry_i_4;
+    logic [40:0]           numerator_sum_q_4;
+    logic [40:0]           numerator_carry_q_4;
+    logic [25:0]           numerator_i_5;
+    logic [25:0]           numerator_q_5;
+    logic [43:0]           estimate_sum_i_6;
+    logic [43:0]           estimate_carry_i_6;
+    logic [43:0]           estimate_sum_q_6;
+    logic [43:0]           estimate_carry_q_6;
+    logic signed [37:0]    step_i_7;
+    logic signed [37:0]    step_q_7;
+    logic signed [38:0]    moved_i_8;
+    logic signed [38:0]    moved_q_8;
+    logic signed [22:0]    moved_rounded_i_8;
+    logic signed [22:0]    moved_rounded_q_8;
+    logic signed [15:0]    unused_moved_i;
+    logic signed [15:0]    unused_moved_q;
 
     // slot pipeline, one slot a cycle
+    for (genvar spur = 0; spur < SPURS; spur++) begin : g_entry
+        assign slot_entries[spur*INFO +: INFO] = {
+            pair_select[spur*PAIRS +: PAIRS],
+            enable[spur],
+            update[spur],
+            upper[spur],
+            partner[spur*2 +: 2],
+            2'(spur)
+        };
+    end
+
+    spc_select #(.COUNT(SPURS), .WIDTH(INFO)) u_entry_select (
+        .values   (slot_entries),
+        .index    (slot),
+        .selected (slot_info)
+    );
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage_valid <= '0;
-        end else begin
-            stage_valid <= {stage_valid[STAGES-2:0], slot_valid};
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
             for (int stage = 0; stage < STAGES; stage++) begin
-                stage_slot[stage] <= '0;
+                stage_info[stage] <= '0;
             end
         end else begin
-            stage_slot[0] <= slot;
+            stage_valid <= {stage_valid[STAGES-2:0], slot_valid};
+            stage_info[0] <= slot_info;
             for (int stage = 1; stage < STAGES; stage++) begin
-                stage_slot[stage] <= stage_slot[stage-1];
+                stage_info[stage] <= stage_info[stage-1];
             end
         end
     end
 
     // each stage register loads only when a slot enters it
-    spc_clock_gate u_determinant_rows_gate (
-        .clk         (clk),
-        .enable      (slot_valid),
-        .test_enable (scan_en),
-        .gated_clk   (determinant_rows_clock)
-    );
-
     spc_clock_gate u_determinant_gate (
         .clk         (clk),
-        .enable      (stage_valid[0]),
+        .enable      (slot_valid),
         .test_enable (scan_en),
         .gated_clk   (determinant_clock)
     );
 
     spc_clock_gate u_numerator_rows_gate (
         .clk         (clk),
-        .enable      (stage_valid[5]),
+        .enable      (stage_valid[3]),
         .test_enable (scan_en),
         .gated_clk   (numerator_rows_clock)
     );
 
     spc_clock_gate u_numerator_gate (
         .clk         (clk),
-        .enable      (stage_valid[6]),
+        .enable      (stage_valid[4]),
         .test_enable (scan_en),
         .gated_clk   (numerator_clock)
     );
 
     spc_clock_gate u_estimate_rows_gate (
         .clk         (clk),
-        .enable      (stage_valid[7]),
+        .enable      (stage_valid[5]),
         .test_enable (scan_en),
         .gated_clk   (estimate_rows_clock)
     );
 
     spc_clock_gate u_step_gate (
         .clk         (clk),
-        .enable      (stage_valid[8]),
+        .enable      (stage_valid[6]),
         .test_enable (scan_en),
         .gated_clk   (step_clock)
     );
 
-    // a single spur selects no pair and so has zero coupling
-    function automatic logic [31:0] pair_coupling(
-        logic [1:0]             spur,
-        logic [SPURS*PAIRS-1:0] selects,
-        logic [PAIRS*32-1:0]    values
+    spc_clock_gate u_moved_gate (
+        .clk         (clk),
+        .enable      (stage_valid[7]),
+        .test_enable (scan_en),
+        .gated_clk   (moved_clock)
     );
-        logic [31:0] selected;
-        selected = '0;
+
+    // a single spur selects no pair and so has zero coupling
+    always_comb begin
+        slot_coupling = '0;
         for (int pair = 0; pair < PAIRS; pair++) begin
-            if (selects[32'(spur)*PAIRS+pair]) begin
-                selected = selected | values[pair*32 +: 32];
+            if (slot_info[INFO-PAIRS+pair]) begin
+                slot_coupling = slot_coupling | coupling[pair*32 +: 32];
             end
         end
-        return selected;
-    endfunction
+    end
 
-    // determinant, the square of cf taken negatively so that det comes out of the add
-    assign slot_coupling = pair_coupling(slot, pair_select, coupling);
-
+    // determinant, the squares of cf taken negatively so that det comes out of the add
     spc_multiply_add #(
         .TERMS              (2),
         .MULTIPLICAND_WIDTH (16),
@@ -188,34 +199,49 @@ module spc_tracker_solve #(
         .carry        (determinant_carry)
     );
 
-    always_ff @(posedge determinant_rows_clock) begin
+    always_ff @(posedge determinant_clock) begin
         determinant_sum_0 <= determinant_sum;
         determinant_carry_0 <= determinant_carry;
     end
 
-    assign {determinant, unused_determinant} = determinant_sum_0 + determinant_carry_0;
-
-    always_ff @(posedge determinant_clock) begin
-        determinant_1 <= determinant;
-    end
-
-    // reciprocal, four stages
+    // reciprocal, five stages
     spc_reciprocal u_reciprocal (
-        .clk         (clk),
-        .scan_en     (scan_en),
-        .advance     (stage_valid[4:1]),
-        .determinant (determinant_1),
-        .single      (~|pair_select[32'(stage_slot[4])*PAIRS +: PAIRS]),
-        .reciprocal  (reciprocal)
+        .clk               (clk),
+        .scan_en           (scan_en),
+        .advance           (stage_valid[4:0]),
+        .determinant_sum   (determinant_sum_0),
+        .determinant_carry (determinant_carry_0),
+        .single            (~|stage_info[4][INFO-1 -: PAIRS]),
+        .reciprocal        (reciprocal)
     );
 
-    // numerators, conjugate coupling for the upper spur of a pair
-    assign numerator_slot = stage_slot[5];
-    assign other_slot = partner[32'(numerator_slot)*2 +: 2];
-    assign numerator_coupling = pair_coupling(numerator_slot, pair_select, coupling);
-    assign own_sum = window_sum[32'(numerator_slot)*48 +: 48];
-    assign other_sum = window_sum[32'(other_slot)*48 +: 48];
-    assign conjugate = upper[32'(numerator_slot)];
+    // numerators beside the reciprocal, conjugate coupling for the upper spur of a pair
+    assign numerator_slot = stage_info[3][1:0];
+    assign other_slot = stage_info[3][3:2];
+    assign conjugate = stage_info[3][4];
+    assign numerator_pair = stage_info[3][INFO-1 -: PAIRS];
+
+    always_comb begin
+        numerator_coupling = '0;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            if (numerator_pair[pair]) begin
+                numerator_coupling = numerator_coupling | coupling[pair*32 +: 32];
+            end
+        end
+    end
+
+    spc_select #(.COUNT(SPURS), .WIDTH(48)) u_own_sum_select (
+        .values   (window_sum),
+        .index    (numerator_slot),
+        .selected (own_sum)
+    );
+
+    spc_select #(.COUNT(SPURS), .WIDTH(48)) u_other_sum_select (
+        .values   (window_sum),
+        .index    (other_slot),
+        .selected (other_sum)
+    );
+
     assign numerator_addend_i = {{2{own_sum[23]}}, own_sum[23:0], 15'h4000};
     assign numerator_addend_q = {{2{own_sum[47]}}, own_sum[47:24], 15'h4000};
 
@@ -248,24 +274,27 @@ module spc_tracker_solve #(
     );
 
     always_ff @(posedge numerator_rows_clock) begin
-        numerator_sum_i_6 <= numerator_sum_i;
-        numerator_carry_i_6 <= numerator_carry_i;
-        numerator_sum_q_6 <= numerator_sum_q;
-        numerator_carry_q_6 <= numerator_carry_q;
-        reciprocal_6 <= reciprocal;
+        numerator_sum_i_4 <= numerator_sum_i;
+        numerator_carry_i_4 <= numerator_carry_i;
+        numerator_sum_q_4 <= numerator_sum_q;
+        numerator_carry_q_4 <= numerator_carry_q;
     end
 
-    assign {numerator_i, unused_numerator_i} = numerator_sum_i_6 + numerator_carry_i_6;
-    assign {numerator_q, unused_numerator_q} = numerator_sum_q_6 + numerator_carry_q_6;
+    assign {numerator_i, unused_numerator_i} = numerator_sum_i_4 + numerator_carry_i_4;
+    assign {numerator_q, unused_numerator_q} = numerator_sum_q_4 + numerator_carry_q_4;
 
     always_ff @(posedge numerator_clock) begin
-        numerator_i_7 <= numerator_i;
-        numerator_q_7 <= numerator_q;
-        reciprocal_7 <= reciprocal_6;
+        numerator_i_5 <= numerator_i;
+        numerator_q_5 <= numerator_q;
     end
 
     // num R + 32 - 64 g, so that the add gives G - g in units of 2^-22
-    assign estimate_state = state[32'(stage_slot[7])*56 +: 56];
+    spc_select #(.COUNT(SPURS), .WIDTH(56)) u_estimate_state_select (
+        .values   (state),
+        .index    (stage_info[5][1:0]),
+        .selected (estimate_state)
+    );
+
     assign estimate_addend_i = {~{{10{estimate_state[27]}}, estimate_state[27:0]}, 6'd32};
     assign estimate_addend_q = {~{{10{estimate_state[55]}}, estimate_state[55:28]}, 6'd32};
 
@@ -276,8 +305,8 @@ module spc_tracker_solve #(
         .WIDTH              (44),
         .OFFSET             (44'd64)
     ) u_estimate_i (
-        .multiplicand (numerator_i_7),
-        .multiplier   ({1'b0, reciprocal_7}),
+        .multiplicand (numerator_i_5),
+        .multiplier   ({1'b0, reciprocal}),
         .negate       (1'b0),
         .addend       (estimate_addend_i),
         .sum          (estimate_sum_i),
@@ -291,8 +320,8 @@ module spc_tracker_solve #(
         .WIDTH              (44),
         .OFFSET             (44'd64)
     ) u_estimate_q (
-        .multiplicand (numerator_q_7),
-        .multiplier   ({1'b0, reciprocal_7}),
+        .multiplicand (numerator_q_5),
+        .multiplier   ({1'b0, reciprocal}),
         .negate       (1'b0),
         .addend       (estimate_addend_q),
         .sum          (estimate_sum_q),
@@ -300,42 +329,63 @@ module spc_tracker_solve #(
     );
 
     always_ff @(posedge estimate_rows_clock) begin
-        estimate_sum_i_8 <= estimate_sum_i;
-        estimate_carry_i_8 <= estimate_carry_i;
-        estimate_sum_q_8 <= estimate_sum_q;
-        estimate_carry_q_8 <= estimate_carry_q;
+        estimate_sum_i_6 <= estimate_sum_i;
+        estimate_carry_i_6 <= estimate_carry_i;
+        estimate_sum_q_6 <= estimate_sum_q;
+        estimate_carry_q_6 <= estimate_carry_q;
     end
 
     // (G - g) >>> k, with the 2^-6 of the estimate folded into the shift
-    assign {estimate_step_i, unused_estimate_i} = estimate_sum_i_8 + estimate_carry_i_8;
-    assign {estimate_step_q, unused_estimate_q} = estimate_sum_q_8 + estimate_carry_q_8;
+    assign {estimate_step_i, unused_estimate_i} = estimate_sum_i_6 + estimate_carry_i_6;
+    assign {estimate_step_q, unused_estimate_q} = estimate_sum_q_6 + estimate_carry_q_6;
 
     always_ff @(posedge step_clock) begin
-        step_i_9 <= estimate_step_i >>> shift;
-        step_q_9 <= estimate_step_q >>> shift;
+        step_i_7 <= estimate_step_i >>> shift;
+        step_q_7 <= estimate_step_q >>> shift;
     end
 
-    // gain update, registered by the caller
-    assign result_valid = stage_valid[9];
-    assign result_slot = stage_slot[9];
-    assign update_state = state[32'(stage_slot[9])*56 +: 56];
+    // g + ((G - g) >>> k), and the same plus 2^15 for the rounding
+    spc_select #(.COUNT(SPURS), .WIDTH(56)) u_moved_state_select (
+        .values   (state),
+        .index    (stage_info[7][1:0]),
+        .selected (moved_state)
+    );
+
+    always_ff @(posedge moved_clock) begin
+        moved_i_8 <= 39'(signed'(moved_state[27:0])) + 39'(step_i_7);
+        moved_q_8 <= 39'(signed'(moved_state[55:28])) + 39'(step_q_7);
+        {moved_rounded_i_8, unused_moved_i} <= 39'(signed'(moved_state[27:0])) + 39'(step_i_7) + 39'sd32768;
+        {moved_rounded_q_8, unused_moved_q} <= 39'(signed'(moved_state[55:28])) + 39'(step_q_7) + 39'sd32768;
+    end
+
+    // clamp and applied gain, registered by the caller
+    assign result_valid = stage_valid[8];
+    assign result_slot = stage_info[8][1:0];
+
+    spc_select #(.COUNT(SPURS), .WIDTH(56)) u_update_state_select (
+        .values   (state),
+        .index    (result_slot),
+        .selected (update_state)
+    );
 
     spc_gain_update u_update_i (
-        .state      (update_state[27:0]),
-        .step       (step_i_9),
-        .update     (update[32'(stage_slot[9])]),
-        .enable     (enable[32'(stage_slot[9])]),
-        .next_state (result_state[27:0]),
-        .applied    (result_applied[11:0])
+        .state         (update_state[27:0]),
+        .moved         (moved_i_8),
+        .moved_rounded (moved_rounded_i_8),
+        .update        (stage_info[8][5]),
+        .enable        (stage_info[8][6]),
+        .next_state    (result_state[27:0]),
+        .applied       (result_applied[11:0])
     );
 
     spc_gain_update u_update_q (
-        .state      (update_state[55:28]),
-        .step       (step_q_9),
-        .update     (update[32'(stage_slot[9])]),
-        .enable     (enable[32'(stage_slot[9])]),
-        .next_state (result_state[55:28]),
-        .applied    (result_applied[23:12])
+        .state         (update_state[55:28]),
+        .moved         (moved_q_8),
+        .moved_rounded (moved_rounded_q_8),
+        .update        (stage_info[8][5]),
+        .enable        (stage_info[8][6]),
+        .next_state    (result_state[55:28]),
+        .applied       (result_applied[23:12])
     );
 
 endmodule

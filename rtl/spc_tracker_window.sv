@@ -6,6 +6,7 @@ module spc_tracker_window #(
     input  logic                capture,
     input  logic                retire,
     input  logic                bin_load,
+    input  logic                store,
     input  logic                accumulate,
     input  logic                first,
     input  logic                full,
@@ -32,7 +33,7 @@ module spc_tracker_window #(
 
     spc_clock_gate u_history_gate (
         .clk         (clk),
-        .enable      (capture | accumulate),
+        .enable      (capture | store),
         .test_enable (scan_en),
         .gated_clk   (history_clock)
     );
@@ -49,14 +50,15 @@ module spc_tracker_window #(
     end
 
     // The history register holds h_old from the read until the bin comes in, then h for the
-    // write. S takes the row's sum, then S - h_old, then S - h_old + h, all modulo 2^24.
+    // write. S takes the row's sum, then S - h_old, then S - h_old + h a cycle after h, all
+    // modulo 2^24.
     for (genvar spur = 0; spur < SPURS; spur++) begin : g_lane
         logic signed [16:0] stored_i;
         logic signed [16:0] stored_q;
         logic signed [15:0] value_i;
         logic signed [15:0] value_q;
-        logic signed [15:0] old_i;
-        logic signed [15:0] old_q;
+        logic signed [15:0] history_i;
+        logic signed [15:0] history_q;
         logic signed [23:0] sum_i;
         logic signed [23:0] sum_q;
 
@@ -64,8 +66,8 @@ module spc_tracker_window #(
         assign stored_q = 17'(signed'(bin[spur*32+16 +: 16])) + 17'(signed'(addend[spur*28+14 +: 14]));
         assign value_i = stored_i > 17'sd32767 ? 16'sd32767 : stored_i < -17'sd32768 ? -16'sd32768 : stored_i[15:0];
         assign value_q = stored_q > 17'sd32767 ? 16'sd32767 : stored_q < -17'sd32768 ? -16'sd32768 : stored_q[15:0];
-        assign old_i = history_value[spur*32 +: 16];
-        assign old_q = history_value[spur*32+16 +: 16];
+        assign history_i = history_value[spur*32 +: 16];
+        assign history_q = history_value[spur*32+16 +: 16];
         assign sum_i = window_sum[spur*48 +: 24];
         assign sum_q = window_sum[spur*48+24 +: 24];
 
@@ -81,11 +83,11 @@ module spc_tracker_window #(
             if (capture) begin
                 window_sum[spur*48 +: 48] <= first ? 48'd0 : row_sum[spur*48 +: 48];
             end else if (retire) begin
-                window_sum[spur*48 +: 24] <= sum_i - 24'(old_i);
-                window_sum[spur*48+24 +: 24] <= sum_q - 24'(old_q);
+                window_sum[spur*48 +: 24] <= sum_i - 24'(history_i);
+                window_sum[spur*48+24 +: 24] <= sum_q - 24'(history_q);
             end else begin
-                window_sum[spur*48 +: 24] <= sum_i + 24'(value_i);
-                window_sum[spur*48+24 +: 24] <= sum_q + 24'(value_q);
+                window_sum[spur*48 +: 24] <= sum_i + 24'(history_i);
+                window_sum[spur*48+24 +: 24] <= sum_q + 24'(history_q);
             end
         end
     end
