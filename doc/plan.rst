@@ -56,7 +56,7 @@ spur's phase step per sample. The phase advances by ``2 P_s`` every cycle,
 whether the pair is valid or not. When a switch takes effect on pair T0, the
 accumulator restarts so that ``phase_s(T0) = start_s << 16``, where ``start_s``
 is the 16-bit start phase of the new descriptor. After reset, and until the
-first switch, every phase step and every gain is zero.
+first switch, every phase, phase step and gain is zero.
 
 Cosine and sine of a phase come from one quarter-wave table of 256 unsigned
 11-bit entries::
@@ -88,13 +88,36 @@ even::
     tone = q      otherwise
 
 A tone of gain magnitude A therefore has an amplitude of A times 2047/2048
-output LSBs. At four spurs the tone stays within 16 bits, so only the
-subtraction saturates. A spur whose descriptor is not enabled has a gain of
+output LSBs. At four spurs the sum fits 26 bits and the tone stays within 16
+bits, so only the subtraction saturates. A spur whose descriptor is not enabled has a gain of
 zero.
 
 Gains are applied per pair. The gains in force for pair t are the content of
 the synthesizer's gain registers after edge t + 1. A gain register loaded at
 edge E is therefore first used by pair E - 1.
+
+The chain from phase to output is cut into four stages after the input
+register, because two products with their difference, or the tone sum with its
+rounding, subtraction and saturation, each take more than one cycle at the slow
+corner:
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+S0     input register, take of a switch
+S1     quarter-wave lookups of both samples of every spur, registered
+S2     radix-4 Booth partial products of ``a cos12 - b sin12``, reduced
+       to two rows a tone, with the rounding constant
+S3     all rows compressed to two, carry and tie of the eleven
+       fraction bits resolved
+S4     quotient, half-even correction and subtraction in one add,
+       saturation, output register
+=====  ==============================================================
+
+The phase register holds the phase of the pair in S0, and the next phase is
+computed beside the lookup, so the 32-bit add is not in series with it. For the
+switching pair S1 looks up registered start indices instead, which is why the
+pending descriptors are stable from the cycle before the switch is armed.
 
 Bin channelizer
 ---------------
@@ -112,8 +135,8 @@ The 128-tap window is::
 
 Its entries are unsigned and at most 256, and they sum to exactly 16384. Sample
 j (0 or 1) of the pair at offset m (0 to 63) in bin n has the tap
-``k = 2m + j``. Its windowed value is the 17-bit number
-``v = (y w[k]) >>> 8``. Because every spur dumps in the same cycle, the window
+``k = 2m + j``. Its windowed value is ``v = (y w[k]) >>> 8``, which lies
+within the range of ``y``. Because every spur dumps in the same cycle, the window
 is applied to the residual once per accumulator and is shared by all spurs.
 
 Each windowed sample is mixed down with the cosine and sine of that sample's
@@ -132,7 +155,19 @@ A residual tone of complex gain X gives a bin of about 0.999 X. The bin of
 bin n is registered at edge ``D(n) = T0 + 32n + 71``, which is called the dump
 of bin n. Pair t's residual is in the output register at t + 4, and the last
 pair of bin n is T0 + 32n + 63, so the channelizer takes four cycles after the
-output register.
+output register:
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+C1     window taps of the output register's samples, cos and sin of
+       the same pair Booth-encoded
+C2     eight mixing products a spur, two rows each
+C3     two 36-bit accumulators a spur, split at bit 18 with the carry
+       taken a cycle later
+C4     rounding and saturation of the closing accumulator into the bin
+       register
+=====  ==============================================================
 
 Tracker
 -------
