@@ -80,8 +80,8 @@ module spc_tracker #(
     logic                   cancel;
     logic                   live;
     logic                   capture;
-    logic                   slot_valid;
-    logic [1:0]             slot;
+    logic                   next_slot_valid;
+    logic [1:0]             next_slot;
     logic [SPURS*24-1:0]    unused_row_high;
 
     logic [SPURS-1:0]       plan_enable;
@@ -252,6 +252,7 @@ module spc_tracker #(
     // add-back of the applied tones and the covariance, ahead of the bin
     spc_tracker_addback #(.SPURS(SPURS), .PAIRS(PAIRS)) u_addback (
         .clk              (clk),
+        .rst_n            (rst_n),
         .scan_en          (scan_en),
         .start            (start),
         .start_first      (first_pending),
@@ -364,33 +365,34 @@ module spc_tracker #(
         .history_value     (history_write_data)
     );
 
-    // solve, one spur a cycle from D + 3, each spur's gain state and applied gain back at D + 13 + j
-    assign slot_valid = live && age >= SLOT_AGE && age < SLOT_AGE + 5'(SPURS);
-    assign slot = slot_valid ? 2'(age - SLOT_AGE) : 2'd0;
+    // Solve, one spur a cycle from D + 3, each spur's gain state and applied gain back at
+    // D + 13 + j. The solve registers the slot a cycle ahead for the selects of its first stage.
+    assign next_slot_valid = live && age >= SLOT_AGE - 5'd1 && age < SLOT_AGE - 5'd1 + 5'(SPURS);
+    assign next_slot = 2'(age - SLOT_AGE + 5'd1);
 
     for (genvar spur = 0; spur < SPURS; spur++) begin : g_update
         assign spur_update[spur] = window_ready && frame_track && plan_enable[spur];
     end
 
     spc_tracker_solve #(.SPURS(SPURS), .PAIRS(PAIRS)) u_solve (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .slot_valid     (slot_valid),
-        .slot           (slot),
-        .pair_select    (plan_pair_select),
-        .upper          (plan_upper),
-        .partner        (plan_partner),
-        .update         (spur_update),
-        .enable         (plan_enable),
-        .shift          (frame_shift),
-        .coupling       (coupling),
-        .window_sum     (window_sum),
-        .state          (gain_state),
-        .result_valid   (result_valid),
-        .result_slot    (result_slot),
-        .result_state   (result_state),
-        .result_applied (result_applied)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .next_slot_valid (next_slot_valid),
+        .next_slot       (next_slot),
+        .pair_select     (plan_pair_select),
+        .upper           (plan_upper),
+        .partner         (plan_partner),
+        .update          (spur_update),
+        .enable          (plan_enable),
+        .shift           (frame_shift),
+        .coupling        (coupling),
+        .window_sum      (window_sum),
+        .state           (gain_state),
+        .result_valid    (result_valid),
+        .result_slot     (result_slot),
+        .result_state    (result_state),
+        .result_applied  (result_applied)
     );
 
 endmodule

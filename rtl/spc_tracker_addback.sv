@@ -3,6 +3,7 @@ module spc_tracker_addback #(
     parameter int PAIRS = 1
 ) (
     input  logic                   clk,
+    input  logic                   rst_n,
     input  logic                   scan_en,
     input  logic                   start,
     input  logic                   start_first,
@@ -45,6 +46,8 @@ module spc_tracker_addback #(
     logic                  rotation_clock;
     logic                  lead_rows_clock;
 
+    logic [4:0]            next_age;
+    logic                  next_live;
     logic                  phase_step;
     logic                  lookup_step;
     logic [1:0]            lookup_item;
@@ -154,17 +157,33 @@ module spc_tracker_addback #(
     logic [10:0]           unused_addend_i;
     logic [10:0]           unused_addend_q;
 
-    // schedule, with every index held in range outside its cycles
+    // Schedule, with every index held in range outside its cycles. The steps whose index
+    // selects an operand are registered a cycle ahead, so that the select starts at a flop.
+    assign next_age = start ? 5'd0 : age + 5'd1;
+    assign next_live = start || live;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_step <= 1'b0;
+            lookup_item <= '0;
+            coupling_rows_step <= 1'b0;
+            coupling_rows_pair <= '0;
+            weight_rows_step <= 1'b0;
+            weight_rows_spur <= '0;
+        end else begin
+            lookup_step <= next_live && next_age >= 5'(LOOKUP_AGE) && next_age < 5'(LOOKUP_AGE + 2 * PAIRS);
+            lookup_item <= 2'(next_age - 5'(LOOKUP_AGE));
+            coupling_rows_step <= next_live && next_age >= 5'(COUPLING_AGE) && next_age < 5'(COUPLING_AGE + PAIRS);
+            coupling_rows_pair <= 2'(next_age - 5'(COUPLING_AGE));
+            weight_rows_step <= next_live && next_age < 5'(SPURS);
+            weight_rows_spur <= 2'(next_age);
+        end
+    end
+
     assign phase_step = live && age == 5'd0;
-    assign lookup_step = live && age >= 5'(LOOKUP_AGE) && age < 5'(LOOKUP_AGE + 2 * PAIRS);
-    assign lookup_item = lookup_step ? 2'(age - 5'(LOOKUP_AGE)) : 2'd0;
     assign covariance_step = live && age == 5'(COVARIANCE_AGE);
-    assign coupling_rows_step = live && age >= 5'(COUPLING_AGE) && age < 5'(COUPLING_AGE + PAIRS);
-    assign coupling_rows_pair = coupling_rows_step ? 2'(age - 5'(COUPLING_AGE)) : 2'd0;
     assign coupling_step = live && age >= 5'(COUPLING_AGE + 1) && age < 5'(COUPLING_AGE + 1 + PAIRS);
     assign coupling_pair = coupling_step ? 2'(age - 5'(COUPLING_AGE + 1)) : 2'd0;
-    assign weight_rows_step = live && age < 5'(SPURS);
-    assign weight_rows_spur = weight_rows_step ? 2'(age) : 2'd0;
     assign weight_step = live && age >= 5'd1 && age < 5'(1 + SPURS);
     assign weight_spur = weight_step ? 2'(age - 5'd1) : 2'd0;
     assign rotate_info_step = live && age >= 5'(ROTATE_AGE - 1) && age < 5'(ROTATE_AGE - 1 + SPURS);

@@ -5,8 +5,8 @@ module spc_tracker_solve #(
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   scan_en,
-    input  logic                   slot_valid,
-    input  logic [1:0]             slot,
+    input  logic                   next_slot_valid,
+    input  logic [1:0]             next_slot,
     input  logic [SPURS*PAIRS-1:0] pair_select,
     input  logic [SPURS-1:0]       upper,
     input  logic [SPURS*2-1:0]     partner,
@@ -34,7 +34,13 @@ module spc_tracker_solve #(
     logic [INFO-1:0]       stage_info [STAGES];
     logic [STAGES-1:0]     stage_valid;
 
+    logic                  slot_valid;
+    logic [1:0]            slot;
+    logic [PAIRS-1:0]      next_pair;
+    logic [31:0]           next_coupling;
+    logic                  entry_clock;
     logic                  determinant_clock;
+    logic                  operand_clock;
     logic                  numerator_rows_clock;
     logic                  numerator_clock;
     logic                  estimate_rows_clock;
@@ -42,6 +48,10 @@ module spc_tracker_solve #(
     logic                  moved_clock;
 
     logic [31:0]           slot_coupling;
+    logic [31:0]           numerator_coupling_3;
+    logic [47:0]           own_sum_3;
+    logic [47:0]           other_sum_3;
+    logic                  conjugate_3;
     logic [30:0]           determinant_sum;
     logic [30:0]           determinant_carry;
     logic [16:0]           reciprocal;
@@ -73,8 +83,9 @@ module spc_tracker_solve #(
     logic signed [37:0]    estimate_step_q;
     logic [5:0]            unused_estimate_i;
     logic [5:0]            unused_estimate_q;
-    logic [55:0]           moved_state;
-    logic [55:0]           update_state;
+    logic [55:0]           step_state;
+    logic [55:0]           state_7;
+    logic [55:0]           state_8;
 
     logic [30:0]           determinant_sum_0;
     logic [30:0]           determinant_carry_0;
@@ -117,6 +128,16 @@ module spc_tracker_solve #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            slot_valid <= 1'b0;
+            slot <= '0;
+        end else begin
+            slot_valid <= next_slot_valid;
+            slot <= next_slot;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             stage_valid <= '0;
             for (int stage = 0; stage < STAGES; stage++) begin
                 stage_info[stage] <= '0;
@@ -131,6 +152,20 @@ module spc_tracker_solve #(
     end
 
     // each stage register loads only when a slot enters it
+    spc_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (next_slot_valid),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+    );
+
+    spc_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (stage_valid[2]),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clock)
+    );
+
     spc_clock_gate u_determinant_gate (
         .clk         (clk),
         .enable      (slot_valid),
@@ -173,14 +208,24 @@ module spc_tracker_solve #(
         .gated_clk   (moved_clock)
     );
 
-    // a single spur selects no pair and so has zero coupling
+    // the slot's coupling is picked a cycle ahead, a single spur selects no pair and gets zero
+    spc_select #(.COUNT(SPURS), .WIDTH(PAIRS)) u_next_pair_select (
+        .values   (pair_select),
+        .index    (next_slot),
+        .selected (next_pair)
+    );
+
     always_comb begin
-        slot_coupling = '0;
+        next_coupling = '0;
         for (int pair = 0; pair < PAIRS; pair++) begin
-            if (slot_info[INFO-PAIRS+pair]) begin
-                slot_coupling = slot_coupling | coupling[pair*32 +: 32];
+            if (next_pair[pair]) begin
+                next_coupling = next_coupling | coupling[pair*32 +: 32];
             end
         end
+    end
+
+    always_ff @(posedge entry_clock) begin
+        slot_coupling <= next_coupling;
     end
 
     // determinant, the squares of cf taken negatively so that det comes out of the add
@@ -215,11 +260,12 @@ module spc_tracker_solve #(
         .reciprocal        (reciprocal)
     );
 
-    // numerators beside the reciprocal, conjugate coupling for the upper spur of a pair
-    assign numerator_slot = stage_info[3][1:0];
-    assign other_slot = stage_info[3][3:2];
-    assign conjugate = stage_info[3][4];
-    assign numerator_pair = stage_info[3][INFO-1 -: PAIRS];
+    // Numerators beside the reciprocal, conjugate coupling for the upper spur of a pair. Their
+    // operands are picked in the residue stage, which has the time.
+    assign numerator_slot = stage_info[2][1:0];
+    assign other_slot = stage_info[2][3:2];
+    assign conjugate = stage_info[2][4];
+    assign numerator_pair = stage_info[2][INFO-1 -: PAIRS];
 
     always_comb begin
         numerator_coupling = '0;
@@ -242,8 +288,15 @@ module spc_tracker_solve #(
         .selected (other_sum)
     );
 
-    assign numerator_addend_i = {{2{own_sum[23]}}, own_sum[23:0], 15'h4000};
-    assign numerator_addend_q = {{2{own_sum[47]}}, own_sum[47:24], 15'h4000};
+    always_ff @(posedge operand_clock) begin
+        numerator_coupling_3 <= numerator_coupling;
+        own_sum_3 <= own_sum;
+        other_sum_3 <= other_sum;
+        conjugate_3 <= conjugate;
+    end
+
+    assign numerator_addend_i = {{2{own_sum_3[23]}}, own_sum_3[23:0], 15'h4000};
+    assign numerator_addend_q = {{2{own_sum_3[47]}}, own_sum_3[47:24], 15'h4000};
 
     spc_multiply_add #(
         .TERMS              (2),
@@ -251,9 +304,9 @@ module spc_tracker_solve #(
         .MULTIPLIER_WIDTH   (16),
         .WIDTH              (41)
     ) u_numerator_i (
-        .multiplicand ({other_sum[47:24], other_sum[23:0]}),
-        .multiplier   (numerator_coupling),
-        .negate       ({conjugate, 1'b1}),
+        .multiplicand ({other_sum_3[47:24], other_sum_3[23:0]}),
+        .multiplier   (numerator_coupling_3),
+        .negate       ({conjugate_3, 1'b1}),
         .addend       (numerator_addend_i),
         .sum          (numerator_sum_i),
         .carry        (numerator_carry_i)
@@ -265,9 +318,9 @@ module spc_tracker_solve #(
         .MULTIPLIER_WIDTH   (16),
         .WIDTH              (41)
     ) u_numerator_q (
-        .multiplicand ({other_sum[23:0], other_sum[47:24]}),
-        .multiplier   (numerator_coupling),
-        .negate       ({~conjugate, 1'b1}),
+        .multiplicand ({other_sum_3[23:0], other_sum_3[47:24]}),
+        .multiplier   (numerator_coupling_3),
+        .negate       ({~conjugate_3, 1'b1}),
         .addend       (numerator_addend_q),
         .sum          (numerator_sum_q),
         .carry        (numerator_carry_q)
@@ -339,37 +392,34 @@ module spc_tracker_solve #(
     assign {estimate_step_i, unused_estimate_i} = estimate_sum_i_6 + estimate_carry_i_6;
     assign {estimate_step_q, unused_estimate_q} = estimate_sum_q_6 + estimate_carry_q_6;
 
+    // the spur's gain state travels with it from here, away from the wide select
+    spc_select #(.COUNT(SPURS), .WIDTH(56)) u_step_state_select (
+        .values   (state),
+        .index    (stage_info[6][1:0]),
+        .selected (step_state)
+    );
+
     always_ff @(posedge step_clock) begin
         step_i_7 <= estimate_step_i >>> shift;
         step_q_7 <= estimate_step_q >>> shift;
+        state_7 <= step_state;
     end
 
     // g + ((G - g) >>> k), and the same plus 2^15 for the rounding
-    spc_select #(.COUNT(SPURS), .WIDTH(56)) u_moved_state_select (
-        .values   (state),
-        .index    (stage_info[7][1:0]),
-        .selected (moved_state)
-    );
-
     always_ff @(posedge moved_clock) begin
-        moved_i_8 <= 39'(signed'(moved_state[27:0])) + 39'(step_i_7);
-        moved_q_8 <= 39'(signed'(moved_state[55:28])) + 39'(step_q_7);
-        {moved_rounded_i_8, unused_moved_i} <= 39'(signed'(moved_state[27:0])) + 39'(step_i_7) + 39'sd32768;
-        {moved_rounded_q_8, unused_moved_q} <= 39'(signed'(moved_state[55:28])) + 39'(step_q_7) + 39'sd32768;
+        moved_i_8 <= 39'(signed'(state_7[27:0])) + 39'(step_i_7);
+        moved_q_8 <= 39'(signed'(state_7[55:28])) + 39'(step_q_7);
+        {moved_rounded_i_8, unused_moved_i} <= 39'(signed'(state_7[27:0])) + 39'(step_i_7) + 39'sd32768;
+        {moved_rounded_q_8, unused_moved_q} <= 39'(signed'(state_7[55:28])) + 39'(step_q_7) + 39'sd32768;
+        state_8 <= state_7;
     end
 
     // clamp and applied gain, registered by the caller
     assign result_valid = stage_valid[8];
     assign result_slot = stage_info[8][1:0];
 
-    spc_select #(.COUNT(SPURS), .WIDTH(56)) u_update_state_select (
-        .values   (state),
-        .index    (result_slot),
-        .selected (update_state)
-    );
-
     spc_gain_update u_update_i (
-        .state         (update_state[27:0]),
+        .state         (state_8[27:0]),
         .moved         (moved_i_8),
         .moved_rounded (moved_rounded_i_8),
         .update        (stage_info[8][5]),
@@ -379,7 +429,7 @@ module spc_tracker_solve #(
     );
 
     spc_gain_update u_update_q (
-        .state         (update_state[55:28]),
+        .state         (state_8[55:28]),
         .moved         (moved_q_8),
         .moved_rounded (moved_rounded_q_8),
         .update        (stage_info[8][5]),
