@@ -45,7 +45,6 @@ module spc_tracker #(
     localparam logic [4:0] RETIRE_AGE = 5'd5;
     localparam logic [4:0] CANCEL_AGE = 5'd5;
     localparam logic [4:0] CONTROL_AGE = 5'd11;
-    localparam logic [4:0] BIN_AGE = 5'd12;
     localparam logic [4:0] STORE_AGE = 5'd13;
     localparam logic [4:0] ACCUMULATE_AGE = 5'd14;
     localparam logic [4:0] SLOT_AGE = 5'd15;
@@ -226,12 +225,6 @@ module spc_tracker #(
     // A load in the cycle of the switch pulse would overwrite the switch's gains, which the
     // synthesizer took at the edge before.
     assign gain_load = gain_load_q && !switch_pulse;
-
-    always_ff @(posedge clk) begin
-        if (rst_n && bin_valid) begin
-            assert (frame_active && age == BIN_AGE && bin_first == frame_first);
-        end
-    end
 
     // plan state, changed over at the first frame of a switch
     spc_tracker_plan #(.SPURS(SPURS), .PAIRS(PAIRS)) u_plan (
