@@ -1,4 +1,5 @@
-# the loads of a net, through buffers and inverters, each with its polarity
+# the loads of a net, through buffers and inverters, each with its polarity;
+# the buffer in front of an output port counts as the port's load
 proc leaves {net polarity} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -10,11 +11,9 @@ proc leaves {net polarity} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[is_repeater $master]} {
-      set onward [output_net $inst]
-      if {$onward ne "NULL"} {
-        lappend found {*}[leaves $onward [expr {$polarity ^ [is_inverter $master]}]]
-      }
+    set onward [output_net $inst]
+    if {[is_repeater $master] && $onward ne "NULL" && ![llength [$onward getBTerms]]} {
+      lappend found {*}[leaves $onward [expr {$polarity ^ [is_inverter $master]}]]
     } else {
       lappend found [list $iterm $polarity pin]
     }
@@ -49,14 +48,12 @@ proc split_by_place {rows limit} {
 
 proc remove_tree {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_repeater [[$iterm getInst] getMaster]]} {
-      set inst [$iterm getInst]
-      set onward [output_net $inst]
+    set inst [$iterm getInst]
+    set onward [output_net $inst]
+    if {[$iterm isInputSignal] && [is_repeater [$inst getMaster]] && $onward ne "NULL" && ![llength [$onward getBTerms]]} {
       odb::dbInst_destroy $inst
-      if {$onward ne "NULL"} {
-        remove_tree $onward
-        odb::dbNet_destroy $onward
-      }
+      remove_tree $onward
+      odb::dbNet_destroy $onward
     }
   }
 }
@@ -95,6 +92,8 @@ proc clone_registers {modules limit} {
     if {[llength $loads] <= $limit} {
       continue
     }
+    # ports stay on the original net, which the timer needs to keep
+    set loads [lmap leaf $loads {expr {[lindex $leaf 2] eq "pin" ? $leaf : [continue]}}]
     set rows [lmap leaf $loads {list $leaf {*}[leaf_location $leaf]}]
     set groups [split_by_place $rows $limit]
 

@@ -131,36 +131,45 @@ proc gate {name input enable near} {
   return $cell
 }
 
-# drive a port from a new net and remove the tie and buffers that drove it
-proc redrive_port {name net} {
-  set bterm [$::block findBTerm $name]
-  set old [$bterm getNet]
-  if {$old ne "NULL"} {
-    $bterm disconnect
-    remove_dead $old
+# Drive a port from a gate output, removing the tie and buffers that drove
+# it. The port keeps its net, because the timer loses a port that is moved
+# to another net.
+proc redrive_port {name output} {
+  set net [port_net $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old [$iterm getInst]
+      $iterm disconnect
+      remove_dead_cell $old
+    }
   }
-  $bterm connect $net
+  $output connect $net
 }
 
-proc remove_dead {net} {
-  if {[llength [$net getBTerms]]} {
+proc remove_dead_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return
+    }
+  }
+  set input [input_net $inst]
+  odb::dbInst_destroy $inst
+  if {$input eq "NULL" || [llength [$input getBTerms]]} {
     return
   }
   set drivers {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [$input getITerms] {
     if {![$iterm isOutputSignal]} {
       return
     }
-    lappend drivers [$iterm getInst]
+    lappend drivers $iterm
   }
-  odb::dbNet_destroy $net
-  foreach inst $drivers {
-    set input [input_net $inst]
-    odb::dbInst_destroy $inst
-    if {$input ne "NULL"} {
-      remove_dead $input
-    }
+  foreach iterm $drivers {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    remove_dead_cell $driver
   }
+  odb::dbNet_destroy $input
 }
 
 proc stitch_chains {chain_count aclk_chain} {
@@ -186,6 +195,9 @@ proc stitch_chains {chain_count aclk_chain} {
   set chains [order_chains [dict get $domains clk] [expr {$chain_count - 1}]]
   set chains [linsert $chains $aclk_chain [lindex [order_chains [dict get $domains aclk] 1] 0]]
 
+  # Both ends of a chain pass a gate on scan_en. The kit's SDFH keeps a setup
+  # and hold check on SI without a condition beside those that depend on SE,
+  # so an ungated scan_in would still be timed against 890 ps in func.
   set first_flop [lindex $chains 0 0]
   set enable [[$first_flop findITerm SE] getNet]
   set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -204,9 +216,7 @@ proc stitch_chains {chain_count aclk_chain} {
       puts $listing "$chain [$inst getName]"
     }
     set tail [gate scan_out_gate_$chain $previous $enable [lindex $flops end]]
-    set out [odb::dbNet_create $::block scan_out_gated_$chain]
-    [$tail findITerm Y] connect $out
-    redrive_port scan_out\[$chain\] $out
+    redrive_port scan_out\[$chain\] [$tail findITerm Y]
     utl::info FLW 902 "chain $chain: [llength $flops] flops"
   }
   close $listing
