@@ -418,8 +418,14 @@ and held for two ``clk`` cycles, so it is seen exactly once.
 
 Both resets are active low and synchronous.
 
-``rst_n`` resets the core: the sample path, the synthesizer (phases and gains
-zero, no active plan), the channelizer, the tracker (window restart and the
+``rst_n`` resets the core through one register, because its 445 ps budget
+leaves too little of the cycle to reach every flop. The core therefore enters
+and leaves reset one edge after the port. The input register and the AXI ready
+signals take ``rst_n`` straight from the port, so no pair and no access is
+accepted while it is low, and the pair captured at the release edge is carried
+through normally. The output register still loads the pair of the edge at which
+``rst_n`` is first seen low. The core reset covers the sample path, the
+synthesizer (phases and gains zero, no active plan), the channelizer, the tracker (window restart and the
 flag that clears ``S``), the plan control, the control and status registers,
 the arbiter and the datapath's SRAM accesses. It must be held for at least two
 ``clk`` cycles, so that an ``aclk`` edge always sees it. While it is asserted

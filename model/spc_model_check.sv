@@ -365,6 +365,8 @@ module spc_model_check;
         model.clock(1, 1, 0, 32'h0003_0004);
         expect_true(model.out_valid == 1 && model.out_sync == 0, "pair without sync out with sync low");
         model.clock(0, 1, 0, 32'h0003_0004);
+        expect_true(model.out_valid == 1, "core reset acts one edge after the port");
+        model.clock(0, 1, 0, 32'h0003_0004);
         expect_true(model.out_valid == 0 && read_word(model, 32'h0C) == 0 && read_word(model, 32'h4000) != 0,
                     "core reset clears status and keeps the spur table");
     endtask

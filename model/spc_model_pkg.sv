@@ -134,6 +134,7 @@ package spc_model_pkg;
         int              active_plan;
         int              active_range;
         int unsigned     frame_counter;
+        bit              core_reset_n;
         int unsigned     saturated_counter;
 
         // pending switch
@@ -304,17 +305,24 @@ package spc_model_pkg;
         // one rising clk edge
         // Within an edge the gain registers load first, then the tracker dumps, writes history and writes back rows,
         // then pair E - 1 is computed, then pair E is captured (and may switch), then a row is read.
+        // The core sees rst_n one edge late, through its reset register. The input register
+        // takes rst_n straight from the port.
         function void clock(bit rst_n, bit in_valid, bit in_sync, logic [31:0] in_data);
+            bit core_running;
             edge_number++;
-            if (!rst_n) begin
+            core_running = core_reset_n;
+            core_reset_n = rst_n;
+            if (!core_running) begin
                 core_reset();
                 record_gains();
+                if (rst_n)
+                    capture(in_valid, in_sync, in_data);
                 return;
             end
             update_gains();
             run_tracker();
             advance_sample_path();
-            capture(in_valid, in_sync, in_data);
+            capture(rst_n && in_valid, rst_n && in_sync, in_data);
             read_row();
         endfunction
 

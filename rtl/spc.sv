@@ -76,12 +76,23 @@ module spc #(
     logic [3:0]            control_shift;
     logic                  control_track;
 
+    // core reset
+    logic                  core_reset_n;
+
     // scan chains are stitched in the flow, so the outputs stand tied low here
     assign scan_out = '0;
 
+    // The core takes rst_n through one register, since its 445 ps budget leaves too
+    // little of the cycle for the tree to every flop. The input register and the AXI
+    // ready signals take the port directly, so no transfer is accepted in reset.
+    always_ff @(posedge clk) begin
+        core_reset_n <= rst_n;
+    end
+
     spc_sample_path #(.SPURS(SPURS)) u_sample_path (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (core_reset_n),
+        .port_reset_n       (rst_n),
         .smp_i_valid        (smp_i_valid),
         .smp_i_sync         (smp_i_sync),
         .smp_i_data         (smp_i_data),
@@ -103,7 +114,7 @@ module spc #(
 
     spc_channelizer #(.SPURS(SPURS)) u_channelizer (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (core_reset_n),
         .scan_en        (scan_en),
         .residual       (smp_o_data),
         .mix_cos        (mix_cos),
@@ -116,7 +127,7 @@ module spc #(
 
     spc_tracker #(.SPURS(SPURS)) u_tracker (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (core_reset_n),
         .scan_en            (scan_en),
         .switch_pulse       (switch_pulse),
         .active_descriptor  (active_descriptor),
@@ -146,7 +157,8 @@ module spc #(
 
     spc_control #(.SPURS(SPURS)) u_control (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (core_reset_n),
+        .port_reset_n       (rst_n),
         .aclk               (aclk),
         .aresetn            (aresetn),
         .scan_en            (scan_en),

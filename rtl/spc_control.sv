@@ -3,6 +3,7 @@ module spc_control #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                port_reset_n,
     input  logic                aclk,
     input  logic                aresetn,
     input  logic                scan_en,
@@ -93,7 +94,7 @@ module spc_control #(
     spc_axi_slave u_axi_slave (
         .aclk            (aclk),
         .aresetn         (aresetn),
-        .rst_n           (rst_n),
+        .rst_n           (port_reset_n),
         .s_axi_awaddr    (s_axi_awaddr),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),

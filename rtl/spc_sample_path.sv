@@ -3,6 +3,7 @@ module spc_sample_path #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                port_reset_n,
     input  logic                smp_i_valid,
     input  logic                smp_i_sync,
     input  logic [31:0]         smp_i_data,
@@ -45,9 +46,9 @@ module spc_sample_path #(
     logic [1:0]          overflow;
     logic [SPURS*16-1:0] unused_descriptor;
 
-    // S0 input register
+    // S0 input register, reset straight from the port so that no pair is taken in reset
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_reset_n) begin
             input_valid <= 1'b0;
             input_sync <= 1'b0;
         end else begin
