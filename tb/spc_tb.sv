@@ -1045,29 +1045,47 @@ module spc_tb;
         check_row(2);
     endtask
 
-    // overlapping pair (0, 2) with spur 1 single
+    // rho as software computes it, limited to the 12-bit field
+    function automatic int window_coupling(logic [31:0] difference);
+        real response;
+        real weight;
+        int  rho;
+        response = 0.0;
+        for (int k = 0; k < 128; k++) begin
+            weight = $sin(3.141592653589793 * (real'(k) + 0.5) / 128.0);
+            weight = real'(longint'(256.0 * weight * weight + 0.5));
+            response += weight * $cos(TWO_PI * real'(signed'(difference)) * (real'(k) - 63.5) / 4294967296.0);
+        end
+        rho = int'(2048.0 * response / 16384.0 + 0.5);
+        return rho > 2047 ? 2047 : rho;
+    endfunction
+
+    // cf.i = round(rho C.i, 15) of the active plan's pair (s, p)
+    function automatic int pair_coupling(int s);
+        longint rho;
+        rho = model.schedule.rho[s];
+        return int'((rho * model.schedule.covariance_i[s] + 16384) >>> 15);
+    endfunction
+
+    // overlapping pair (0, 2) with spur 1 single, then a close pair (1, 2)
 
     task automatic test_pairs();
         longint      sync_edge;
         longint      fill_dump;
         logic [31:0] step0;
+        logic [31:0] step1;
         logic [31:0] difference;
-        real         response;
-        real         weight;
         int          rho;
+        int          coupling;
+        int          coupling_low;
+        int          coupling_high;
         logic [31:0] data;
 
-        edge_limit = 11500;
+        edge_limit = 26000;
         standard_plans();
         step0 = 32'h0A3D_70A4;
         difference = 32'h0140_0000;
-        response = 0.0;
-        for (int k = 0; k < 128; k++) begin
-            weight = $sin(3.141592653589793 * (real'(k) + 0.5) / 128.0);
-            weight = real'(longint'(256.0 * weight * weight + 0.5));
-            response += weight * $cos(TWO_PI * real'(difference) * (real'(k) - 63.5) / 4294967296.0);
-        end
-        rho = int'(2048.0 * response / 16384.0 + 0.5);
+        rho = window_coupling(difference);
         $display("pairs: coupling rho %0d", rho);
         set_descriptor(4, 0, step0, 16'h2000, 1, 2, 1, rho);
         set_descriptor(4, 1, 32'h3000_1234, 16'h0777, 1, 0, 0, 0);
@@ -1101,15 +1119,54 @@ module spc_tb;
             for (int s = 0; s < SPURS; s++)
                 read_word(history_address(s, (int'(model.frame_count()) + 40 + 37 * i) % 256), data);
         check_row(4);
+
+        // Spurs 1 and 2 lie 83,443 phase units apart, so that u turns two radians over the window and C
+        // stays near full size while it turns. Over the 128 frames after the fill cf.i then passes through
+        // tens of thousands of values, and the partner's window sum reaches the numerators with weight.
+        difference = 32'h0001_45F3;
+        step1 = 32'h1C71_C71C;
+        rho = window_coupling(difference);
+        $display("pairs: close pair coupling rho %0d", rho);
+        set_descriptor(7, 0, 32'h3000_1234, 16'h0777, 1);
+        set_descriptor(7, 1, step1, 16'h4000, 1, 2, 1, rho);
+        set_descriptor(7, 2, step1 + difference, 16'h42C7, 1, 1, 1, -rho);
+        set_descriptor(7, 3, 32'h0, 16'h0, 0);
+        write_plan(7);
+        set_gain(6, 0, 100.0, -50.0);
+        set_gain(6, 1, -300.0, 200.0);
+        set_gain(6, 2, 0.0, 0.0);
+        set_gain(6, 3, 0.0, 0.0);
+        write_row(6);
+        use_tones(7, 250.0, 520.0, 380.0, 12);
+        write_word(CONTROL_ADDRESS, 32'h0000_0103);
+        select(7, 6);
+        sync_edge = edge_index + 3;
+        switch_at(sync_edge, 6);
+        coupling_low = 32767;
+        coupling_high = -32768;
+        while (edge_index < dump_edge(255 + 128)) begin
+            wait_edges(32 * 4);
+            if (edge_index > dump_edge(255)) begin
+                coupling = pair_coupling(1);
+                coupling_low = coupling < coupling_low ? coupling : coupling_low;
+                coupling_high = coupling > coupling_high ? coupling : coupling_high;
+                check_gains(6);
+            end
+        end
+        $display("pairs: close pair cf.i from %0d to %0d", coupling_low, coupling_high);
+        if (coupling_high - coupling_low < 4096)
+            error("the close pair's coupling did not sweep");
+        check_row(6);
     endtask
 
     // saturated output, bins and gain states
 
     task automatic test_saturation();
         longint sync_edge;
+        int     saturated_bins [4];
         logic [31:0] data;
 
-        edge_limit = 11500;
+        edge_limit = 13000;
         standard_plans();
         reset_both(2);
         use_tones(1, 0.0, 0.0, 0.0, 0);
@@ -1151,6 +1208,30 @@ module spc_tb;
         check_row(8);
         for (int s = 0; s < SPURS; s++)
             read_word(history_address(s, (int'(model.frame_count()) + 100) % 256), data);
+
+        // A square wave 2^21 phase units above spur 0 turns its bin by a sixteenth of a turn from one odd
+        // bin to the next, so that the quadrature bins of both accumulators saturate both ways.
+        use_tones(1, 32767.0, 0.0, 0.0, 0);
+        tone_square[0] = 1;
+        tone_step[0] = plan_words[1][0] + 32'h0020_0000;
+        for (int i = 0; i < 4; i++)
+            saturated_bins[i] = 0;
+        repeat (64) begin
+            wait_edges(32);
+            if (model.last_bin_q[0] == 32767)
+                saturated_bins[2 * (int'(model.frame_count() - 1) % 2)]++;
+            if (model.last_bin_q[0] == -32768)
+                saturated_bins[2 * (int'(model.frame_count() - 1) % 2) + 1]++;
+        end
+        $display("saturation: spur 0 quadrature bins at +max and -max, even %0d %0d, odd %0d %0d", saturated_bins[0],
+            saturated_bins[1], saturated_bins[2], saturated_bins[3]);
+        foreach (saturated_bins[i])
+            if (saturated_bins[i] == 0)
+                error("spur 0's quadrature bins did not saturate both ways in both accumulators");
+        check_row(8);
+        for (int i = 1; i <= 8; i++)
+            read_word(history_address(0, (int'(model.frame_count()) - 2 * i) % 256), data);
+
         use_tones(1, 0.0, 0.0, 0.0, 0);
         wait_edges(12);
         read_word(SATURATED_ADDRESS, data);
@@ -1641,6 +1722,7 @@ module spc_tb;
         logic [31:0] data;
         logic [31:0] as_read [16];
         logic [31:0] as_written [16];
+        int          armed_unanswered;
         spc_frame    frame;
 
         edge_limit = 28000;
@@ -1747,6 +1829,32 @@ module spc_tb;
             if (offset % 4 == 0)
                 check_sums(44);
         end
+
+        // aresetn in every cycle of a select write: once the write has been taken, its fetch completes
+        // and arms the switch even though the write is never answered, so the model arms it here
+        armed_unanswered = 0;
+        for (int offset = 0; offset < 16; offset++) begin
+            range = active_range == 44 ? 45 : 44;
+            present = even_edge(edge_index + 4);
+            present_at(present, tag, 1, SELECT_ADDRESS, {18'd0, 6'(range), 8'd1});
+            pulse_reset(0, 1, present + offset);
+            released = edge_index + 1;
+            access_after_reset(0, 1, released, 1);
+            wait_edges(40);
+            if (model.status_pending && !model.status_armed) begin
+                model.arm();
+                arm_edge = edge_index;
+                armed_unanswered++;
+            end
+            read_word(STATUS_ADDRESS, data);
+            if (model.status_pending) begin
+                sync_edge = edge_index + 3;
+                switch_at(sync_edge, range);
+            end
+        end
+        $display("resets: %0d select writes cut off by aresetn armed their switch", armed_unanswered);
+        if (armed_unanswered == 0)
+            error("no select write was cut off by aresetn during its fetch");
 
         // both together in mid-traffic with a write in flight, after a write-back and before the next row read
         dump = next_dump(edge_index + 8);
