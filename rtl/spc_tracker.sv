@@ -339,15 +339,17 @@ module spc_tracker #(
         assign context_write_data[511:SPURS*128] = spare;
     end
 
-    // window sums and the history value
+    // The window takes its steps from the frame age alone, without the cancel, which comes
+    // late from the switch pulse. A cancelled frame stores and writes back nothing, and the
+    // next frame's capture reloads both registers, so its sums are never used.
     spc_tracker_window #(.SPURS(SPURS)) u_window (
         .clk               (clk),
         .scan_en           (scan_en),
-        .capture           (capture),
-        .retire            (live && age == RETIRE_AGE),
+        .capture           (frame_active && age == CAPTURE_AGE),
+        .retire            (frame_active && age == RETIRE_AGE),
         .bin_load          (bin_valid),
         .store             (live && age == STORE_AGE),
-        .accumulate        (live && age == ACCUMULATE_AGE),
+        .accumulate        (frame_active && age == ACCUMULATE_AGE),
         .first             (frame_first),
         .full              (window_full),
         .row_sum           (row_sum),

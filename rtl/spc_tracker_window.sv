@@ -61,6 +61,10 @@ module spc_tracker_window #(
         logic signed [15:0] history_q;
         logic signed [23:0] sum_i;
         logic signed [23:0] sum_q;
+        logic signed [23:0] retired_i;
+        logic signed [23:0] retired_q;
+        logic signed [23:0] added_i;
+        logic signed [23:0] added_q;
 
         assign stored_i = 17'(signed'(bin[spur*32 +: 16])) + 17'(signed'(addend[spur*28 +: 14]));
         assign stored_q = 17'(signed'(bin[spur*32+16 +: 16])) + 17'(signed'(addend[spur*28+14 +: 14]));
@@ -70,6 +74,13 @@ module spc_tracker_window #(
         assign history_q = history_value[spur*32+16 +: 16];
         assign sum_i = window_sum[spur*48 +: 24];
         assign sum_q = window_sum[spur*48+24 +: 24];
+
+        // Both sums are formed ahead of the select, because the frame controls arrive late
+        // from the schedule registers.
+        assign retired_i = sum_i - 24'(history_i);
+        assign retired_q = sum_q - 24'(history_q);
+        assign added_i = sum_i + 24'(history_i);
+        assign added_q = sum_q + 24'(history_q);
 
         always_ff @(posedge history_clock) begin
             if (capture) begin
@@ -83,11 +94,11 @@ module spc_tracker_window #(
             if (capture) begin
                 window_sum[spur*48 +: 48] <= first ? 48'd0 : row_sum[spur*48 +: 48];
             end else if (retire) begin
-                window_sum[spur*48 +: 24] <= sum_i - 24'(history_i);
-                window_sum[spur*48+24 +: 24] <= sum_q - 24'(history_q);
+                window_sum[spur*48 +: 24] <= retired_i;
+                window_sum[spur*48+24 +: 24] <= retired_q;
             end else begin
-                window_sum[spur*48 +: 24] <= sum_i + 24'(history_i);
-                window_sum[spur*48+24 +: 24] <= sum_q + 24'(history_q);
+                window_sum[spur*48 +: 24] <= added_i;
+                window_sum[spur*48+24 +: 24] <= added_q;
             end
         end
     end
