@@ -22,7 +22,7 @@ RTL := $(wildcard rtl/*.sv)
 FLOW := flow/config.mk $(wildcard flow/*.tcl) flow/sample_pins.txt $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan place cts route finish model \
-	check-floorplan check-floorplan-fails images early ci clean
+	check-floorplan check-floorplan-fails paths images early ci clean
 
 all: place
 
@@ -60,15 +60,18 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 model:
 	model/run_model.sh
 
+# The checks read the placed design as it stands, so that RTL edits since
+# the last placement do not start a new one. A missing database fails them.
+
 # floorplan and scan targets on the placed design
 CHECK = FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb SPURS=$(SPURS) \
 	openroad -no_init -no_splash -exit -threads 8 scripts/check_floorplan.tcl
 
-check-floorplan: $(RESULTS)/3_place.odb
+check-floorplan:
 	PLACED_DB=$(RESULTS)/3_place.odb $(CHECK)
 
 # the check must fail on a placed design with planted faults
-check-floorplan-fails: $(RESULTS)/3_place.odb
+check-floorplan-fails:
 	FAULTS_IN=$(RESULTS)/3_place.odb FAULTS_OUT=$(BUILD)/floorplan_faults.odb \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl
 	if PLACED_DB=$(BUILD)/floorplan_faults.odb $(CHECK) > $(BUILD)/floorplan_faults.log 2>&1; then \
@@ -77,17 +80,21 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 		grep -q "^MISS $$item:" $(BUILD)/floorplan_faults.log || { echo "no miss for $$item"; exit 1; }; done
 	grep "^MISS" $(BUILD)/floorplan_faults.log
 
+# worst setup paths of the placed design at the slow corner
+paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl PATHS_FILE=$(WORK)/placed_paths_$(VARIANT).csv
+
 # layout and estimated routing demand of the placed design, for runs/
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-images: $(RESULTS)/3_place.odb
+images:
 	PLACED_DB=$(RESULTS)/3_place.odb MAPS_DIR=$(BUILD)/maps \
 		openroad -no_init -no_splash -exit scripts/placement_maps.tcl
 	$(PYTHON) scripts/layout_images.py --maps $(BUILD)/maps \
 		$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256 fakeram7_256x32,--lef $(KIT_LEF)/$(lef).lef) \
 		--layout runs/placed_layout.png --congestion runs/placed_congestion.png
 
-early: $(RESULTS)/3_place.odb
+early:
 	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb
 
 ci: place check-floorplan check-floorplan-fails early

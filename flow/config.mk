@@ -37,8 +37,8 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # floorplan
 # The outline is derived from the first synthesis at SPURS = 3 (runs/first_synthesis.rst).
-export DIE_AREA = 0 0 158.490 221.130
-export CORE_AREA = 1.080 1.080 157.410 220.050
+export DIE_AREA = 0 0 161.892 225.720
+export CORE_AREA = 1.080 1.080 160.812 224.640
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 3.0

@@ -14,7 +14,7 @@ proc spread {names layer x top bottom pitch offset} {
   set step [expr {max($pitch, [snap $step $pitch])}]
   set y [snap [expr {($top + $bottom + ($count - 1) * $step) / 2}] $pitch $offset]
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
     set y [expr {$y - $step}]
   }
 }
@@ -44,7 +44,7 @@ foreach pattern {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* aclk aresetn rst
 spread $west_pins M4 0 $::west_pins_top $::west_pins_bottom $track_pitch $track_offset
 
 # clk on the north edge
-place_pin -pin_name clk -layer M5 -location [list [snap $::clock_x $track_pitch $track_offset] $die_top] -pin_size {0.024 0.192} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list [snap $::clock_x $track_pitch $track_offset] $die_top] -force_to_die_boundary
 
 set unplaced {}
 foreach bterm [$::block getBTerms] {
