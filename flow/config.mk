@@ -36,7 +36,7 @@ export ABC_AREA = 0
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # floorplan
-# The outline is derived from the first synthesis at SPURS = 3 (runs/first_synthesis.rst).
+# The outline is derived from the synthesis at SPURS = 3 (runs/first_synthesis.rst).
 export DIE_AREA = 0 0 161.892 225.720
 export CORE_AREA = 1.080 1.080 160.812 224.640
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -69,4 +69,3 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SKIP_REPORT_METRICS = 0

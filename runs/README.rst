@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run is ``SPURS`` = 3 with the flow in ``flow/`` unless the table says
+otherwise. Slack is setup at SS (``slow``) and hold at FF (``fast``) from the
+flow's constraints (``constraints/flow.sdc``) with ideal clocks and placement
+parasitics, 5% derates and the specification's uncertainty. Overflow is the
+global placer's final density overflow. No run has reached detailed routing,
+so no DRC count exists yet. Area is that of cells, taps and macros as
+``report_design_area`` gives it.
+
+=========================  ==============  ========  ==========  =======  ========  =====  ===========
+run                        stage reached   WNS, ps   TNS, ps     hold,    overflow  DRC    area, um2
+                                                                 ps
+=========================  ==============  ========  ==========  =======  ========  =====  ===========
+first_synthesis            synthesis       n/a       n/a         n/a      n/a       n/a    18,009
+first_placement            3_3 (failed)    n/a       n/a         n/a      0.0998    n/a    19,347
+second placement           3_place         -97.1     -8,288      -2,561   < 0.10    n/a    19,745
+placed_timing              3_place         -147.5    -16,710     -13.0    0.0991    n/a    20,275
+=========================  ==============  ========  ==========  =======  ========  =====  ===========
+
+Records:
+
+- ``first_synthesis.rst``: cell counts of three syntheses, and the outline
+  derived from them.
+- ``first_placement.rst``: the failed first placement (ORD-2008 in the
+  cloning hook), and the pin shapes that routing could not reach.
+- ``placed_timing.rst``: the worst paths of the current placement, the cell
+  counts per ``SPURS`` and the early sign-off.
+
+The second placement used the second synthesis and the first outline (56.5%
+at the floorplan). Its hold figure came from the flow's scan multicycles,
+which were then counted at the launching clock for hold, so a path from
+``scan_en`` to an ``aclk`` flop was checked 2,667 ps late. They are now
+counted at the capturing clock (``-end``), and the next worst hold of that
+run was -12.8 ps. Its worst setup paths were the same as those in
+``placed_timing.rst``, at -97.1 ps on the ``switch_pulse`` path and -59.1 ps
+on the ``armed`` path.
+
+Pictures of the current placement, made by ``make images``:
+
+- ``placed_layout.png``: macros (white, with their M4 supply rails), standard
+  cell rows (M1) and the M9 supply straps.
+- ``placed_congestion.png``: estimated routing demand (RUDY) in 2 um bins
+  against the M2 to M7 tracks, blue below half, green at 70%, yellow at 85%
+  and red at all of them, with the macro outlines in white.
