@@ -4,7 +4,6 @@ VARIANT ?= $(if $(filter 3,$(SPURS)),base,spurs$(SPURS))
 BUILD := build/flow
 WORK := $(CURDIR)/$(BUILD)
 RESULTS := $(BUILD)/results/asap7/spc/$(VARIANT)
-LOGS := $(BUILD)/logs/asap7/spc/$(VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has no
 # scan twin, and scan flops stay usable for sizing.
@@ -18,50 +17,43 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-RTL := $(wildcard rtl/*.sv)
-FLOW := flow/config.mk $(wildcard flow/*.tcl) flow/sample_pins.txt $(wildcard constraints/*.sdc)
-
 .PHONY: all synth floorplan place cts route finish model \
 	check-floorplan check-floorplan-fails paths images early ci clean
 
 all: place
 
-$(BUILD):
-	mkdir -p $@
-
-synth: $(RESULTS)/1_synth.odb
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
-finish: $(RESULTS)/6_final.odb
-
-$(RESULTS)/1_synth.odb: $(RTL) flow/config.mk constraints/flow.sdc constraints/func.sdc | $(BUILD)
+# Each stage starts from the saved database of the stage before, and builds
+# that stage first only when its database is missing.
+synth:
+	mkdir -p $(BUILD)
+	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW)
+floorplan:
+	test -f $(RESULTS)/1_synth.odb || $(MAKE) synth
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW)
+place:
+	test -f $(RESULTS)/2_floorplan.odb || $(MAKE) floorplan
 	$(ORFS) do-place
 	ln -sf results/asap7/spc/$(VARIANT)/3_place.odb $(BUILD)/placed.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+cts:
+	test -f $(RESULTS)/3_place.odb || $(MAKE) place
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+route:
+	test -f $(RESULTS)/4_cts.odb || $(MAKE) cts
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+finish:
+	test -f $(RESULTS)/5_route.odb || $(MAKE) route
 	$(ORFS) do-finish
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.odb $(BUILD)/final.odb
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.gds $(BUILD)/final.gds
 
 model:
 	model/run_model.sh
-
-# The checks read the placed design as it stands, so that RTL edits since
-# the last placement do not start a new one. A missing database fails them.
 
 # floorplan and scan targets on the placed design
 CHECK = FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb SPURS=$(SPURS) \
