@@ -90,7 +90,7 @@ early:
 	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb
 
 ci: place check-floorplan check-floorplan-fails early
-	signoff run signoff/spc.toml --only lock,design,bench
+	signoff run signoff/spc.toml --only lock,design,bench,mutants
 
 clean:
 	rm -rf $(BUILD)
