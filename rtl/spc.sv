@@ -37,7 +37,7 @@ module spc #(
 );
 
     // plan control
-    logic                  armed;
+    logic                  armed_next;
     logic [SPURS*64-1:0]   pending_descriptor;
     logic [SPURS*24-1:0]   pending_gain;
     logic                  switch_take;
@@ -99,7 +99,7 @@ module spc #(
         .smp_o_valid        (smp_o_valid),
         .smp_o_sync         (smp_o_sync),
         .smp_o_data         (smp_o_data),
-        .armed              (armed),
+        .armed_next         (armed_next),
         .pending_descriptor (pending_descriptor),
         .pending_gain       (pending_gain),
         .switch_take        (switch_take),
@@ -179,7 +179,7 @@ module spc #(
         .s_axi_rresp        (s_axi_rresp),
         .s_axi_rvalid       (s_axi_rvalid),
         .s_axi_rready       (s_axi_rready),
-        .armed              (armed),
+        .armed_next         (armed_next),
         .pending_descriptor (pending_descriptor),
         .pending_gain       (pending_gain),
         .switch_take        (switch_take),

@@ -26,7 +26,7 @@ module spc_control #(
     output logic                s_axi_rvalid,
     input  logic                s_axi_rready,
 
-    output logic                armed,
+    output logic                armed_next,
     output logic [SPURS*64-1:0] pending_descriptor,
     output logic [SPURS*24-1:0] pending_gain,
     input  logic                switch_take,
@@ -53,6 +53,7 @@ module spc_control #(
     input  logic [5:0]          row_hold_row
 );
 
+    logic                armed;
     logic                aclk_first;
     logic                axi_reset;
     logic                request;
@@ -210,6 +211,7 @@ module spc_control #(
         .row_hold_row          (row_hold_row),
         .switch_take           (switch_take),
         .armed                 (armed),
+        .armed_next            (armed_next),
         .pending_descriptor    (pending_descriptor),
         .pending_gain          (pending_gain),
         .switch_pulse          (switch_pulse),

@@ -30,6 +30,7 @@ module spc_plan_control #(
 
     input  logic                switch_take,
     output logic                armed,
+    output logic                armed_next,
     output logic [SPURS*64-1:0] pending_descriptor,
     output logic [SPURS*24-1:0] pending_gain,
     output logic                switch_pulse,
@@ -162,6 +163,10 @@ module spc_plan_control #(
         end
     end
 
+    // The next armed state also goes to the sample path, which registers the take with its
+    // input pair beside the lanes instead of reaching for armed across the die.
+    assign armed_next = rst_n && !accept && !switch_take && (arm || armed);
+
     // arming and switch
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -174,17 +179,14 @@ module spc_plan_control #(
         end else begin
             switch_pulse <= switch_take;
 
+            armed <= armed_next;
             if (accept) begin
-                armed <= 1'b0;
                 status_pending <= 1'b1;
             end else if (switch_take) begin
-                armed <= 1'b0;
                 status_pending <= 1'b0;
                 status_active <= 1'b1;
                 active_plan <= select_plan;
                 active_range <= select_range;
-            end else if (arm) begin
-                armed <= 1'b1;
             end
         end
     end

@@ -10,7 +10,7 @@ module spc_sample_path #(
     output logic                smp_o_valid,
     output logic                smp_o_sync,
     output logic [31:0]         smp_o_data,
-    input  logic                armed,
+    input  logic                armed_next,
     input  logic [SPURS*64-1:0] pending_descriptor,
     input  logic [SPURS*24-1:0] pending_gain,
     output logic                switch_take,
@@ -45,15 +45,18 @@ module spc_sample_path #(
     logic [31:0]         residual;
     logic [1:0]          overflow;
     logic [SPURS*16-1:0] unused_descriptor;
+    logic                input_take;
 
     // S0 input register, reset straight from the port so that no pair is taken in reset
     always_ff @(posedge clk) begin
         if (!port_reset_n) begin
             input_valid <= 1'b0;
             input_sync <= 1'b0;
+            input_take <= 1'b0;
         end else begin
             input_valid <= smp_i_valid;
             input_sync <= smp_i_valid & smp_i_sync;
+            input_take <= smp_i_valid & smp_i_sync & armed_next;
         end
     end
 
@@ -61,7 +64,7 @@ module spc_sample_path #(
         input_data <= smp_i_data;
     end
 
-    assign switch_take = input_valid & input_sync & armed;
+    assign switch_take = input_take;
 
     // pair control through S1 to S3
     always_ff @(posedge clk) begin
