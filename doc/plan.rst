@@ -463,6 +463,10 @@ bin rate                          one per spur every 32 cycles
 window                            256 bins, 8,192 cycles after a switch
 gain state                        Q12.16, shift k 0 to 15
 coupling limit                    0.875, determinant at least 15360/65536
+synthesized cells at SPURS = 3    95,571, of which 7,008 flops
+die                               161.892 x 225.720 um, height 1.39 x width
+core                              159.732 x 223.560 um, 54.5% at floorplan
+macro columns                     130.8 um of the west edge, 22 um channel
 ================================  =========================================
 
 Floorplan

@@ -27,6 +27,7 @@ Records:
   cloning hook), and the pin shapes that routing could not reach.
 - ``placed_timing.rst``: the worst paths of the current placement, the cell
   counts per ``SPURS`` and the early sign-off.
+- ``size_choice.rst``: why ``SPURS`` stays at 3.
 
 The second placement used the second synthesis and the first outline (56.5%
 at the floorplan). Its hold figure came from the flow's scan multicycles,
