@@ -57,5 +57,6 @@ DR-16             An acknowledged AXI write to the previous        Any row read 
 ================  ===============================================  =========================================  ==========================================
 
 At ``SPURS`` = 3 only one overlapping pair can exist, so the bench covers DR-3
-with the pair (0, 2). The case of two pairs at four spurs is covered by the
-reference model alone.
+with the pair (0, 2), and a second case with the pair (1, 2). The model's own
+check (``make model``) runs four spurs with the pair (0, 3). Two pairs at once,
+(0, 3) and (1, 2), have not been run.
