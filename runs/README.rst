@@ -5,8 +5,8 @@ Every run is ``SPURS`` = 3 with the flow in ``flow/`` unless the table says
 otherwise. Slack is setup at SS (``slow``) and hold at FF (``fast``) from the
 flow's constraints (``constraints/flow.sdc``) with ideal clocks and placement
 parasitics, 5% derates and the specification's uncertainty. Overflow is the
-global placer's final density overflow. No run has reached detailed routing,
-so no DRC count exists yet. Area is that of cells, taps and macros as
+global placer's final density overflow. No run has reached routing, so no DRC
+count exists yet. Area is that of cells, taps and macros as
 ``report_design_area`` gives it.
 
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
@@ -17,6 +17,7 @@ first_synthesis            synthesis       n/a       n/a         n/a      n/a   
 first_placement            3_3 (failed)    n/a       n/a         n/a      0.0998    n/a    19,347
 second placement           3_place         -97.1     -8,288      -2,561   < 0.10    n/a    19,745
 placed_timing              3_place         -147.5    -16,710     -13.0    0.0991    n/a    20,275
+first_clock_tree           4_cts           -105.8    -4,079      -51.0    0.0991    n/a    n/a
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -27,6 +28,8 @@ Records:
   cloning hook), and the pin shapes that routing could not reach.
 - ``placed_timing.rst``: the worst paths of the current placement, the cell
   counts per ``SPURS`` and the early sign-off.
+- ``first_clock_tree.rst``: the stock tree on that placement, with its skew
+  and hold buffers.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 
 The second placement used the second synthesis and the first outline (56.5%

@@ -90,25 +90,27 @@ which the tree and the hold repair after it handle. The placed target of
 Cell counts per SPURS
 ---------------------
 
-Each size was synthesized with ``make synth SPURS=N`` on the same RTL as the
-placed run. Only ``SPURS`` = 3 was placed, and it came out at 0.996 of its
-synthesized count. The rest of the flow is estimated from the kit's figures
-in the sign-off guide: about 0.28 hold buffers a flop, a clock tree of about
-one buffer for 25 flops, and 3% for setup repair.
+Each size was synthesized with ``make synth SPURS=N``. ``SPURS`` = 2 and 4
+followed the placed run after edits to the tracker's window lanes, so their
+RTL is a little newer than that of ``SPURS`` = 3. Only ``SPURS`` = 3 was placed and taken through the tree
+(``first_clock_tree.rst``). It came out at 0.996 of its synthesized count
+after placement and at 1.112 of its placed count after the tree, hold and
+setup repair (105,858 cells), and the other sizes are scaled by the same
+factors.
 
 =======  ==============  ======  =======================  ===================
 SPURS    synthesized     flops   placed                   after tree and
          cells                                            repair (estimate)
 =======  ==============  ======  =======================  ===================
-2        76,435          5,718   about 76,100             about 80,700
-3        95,571          7,008   95,235 (measured)        about 101,000
-4        109,503         8,500   about 109,100            about 115,800
+2        76,435          5,718   about 76,100             about 84,600
+3        95,571          7,008   95,235 (measured)        105,858 (measured)
+4        109,503         8,500   about 109,100            about 121,300
 =======  ==============  ======  =======================  ===================
 
-The estimate after the tree adds 0.28 x flops (with clones) for hold, flops /
-25 for the tree and 3% of the placed cells for setup repair. None of the sizes
-is near 50,000 placed cells. ``SPURS`` = 2 is the nearest, about 60% over
-it.
+The tree's figure includes 6,333 hold buffers that a better balanced tree
+should not need, so it is an upper bound. None of the sizes is near 50,000
+placed cells. ``SPURS`` = 2 is the nearest, about 52% over it after
+placement.
 
 Early sign-off
 --------------
