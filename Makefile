@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan place cts route finish model \
-	check-floorplan check-floorplan-fails paths images early ci clean
+	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean
 
 all: place
 
@@ -72,6 +72,10 @@ check-floorplan-fails:
 		grep -q "^MISS $$item:" $(BUILD)/floorplan_faults.log || { echo "no miss for $$item"; exit 1; }; done
 	grep "^MISS" $(BUILD)/floorplan_faults.log
 
+# the flow's own checks must stop on planted faults
+check-flow-fails:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/flow_check_faults.tcl PROJECT_CASES=$(CURDIR)/tests/cases
+
 # worst setup paths of the placed design at the slow corner
 paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl PATHS_FILE=$(WORK)/placed_paths_$(VARIANT).csv
@@ -89,7 +93,7 @@ images:
 early:
 	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb
 
-ci: place check-floorplan check-floorplan-fails early
+ci: place check-floorplan check-floorplan-fails check-flow-fails early
 	signoff run signoff/spc.toml --only lock,design,bench,mutants
 
 clean:

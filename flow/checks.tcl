@@ -40,3 +40,34 @@ proc require_supplies {} {
     error "[llength $loose] supply pins unconnected: [lrange $loose 0 9]"
   }
 }
+
+# every macro inside the core, on the placement grid and clear of the others
+proc require_legal_macros {} {
+  set core [$::block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  set faults {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$inst getName] leaves the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid || ![$inst isFixed]} {
+      lappend faults "[$inst getName] is off the grid or not fixed"
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        lappend faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  if {[llength $faults]} {
+    error "illegal macros: [join $faults {; }]"
+  }
+}

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/geometry.tcl
+source $::env(FLOW_DIR)/checks.tcl
 
 proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -33,3 +34,5 @@ foreach inst $histories {
   put_macro $inst $::history_left $y R0
   set y [expr {$y + $::history_height}]
 }
+
+require_legal_macros
