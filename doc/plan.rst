@@ -516,8 +516,9 @@ Every flip-flop is a scan flip-flop. The kit's scan flop has only an inverted
 output, so the chains invert. Chains 0 to 6 are on ``clk`` and chain 7 on
 ``aclk``, and they are stitched by location after global placement. A ``clk``
 chain cannot meet the 890 ps port budget against an 889 ps period, so each
-``scan_out`` is gated by ``scan_en`` and is constant in functional mode, and
-``scan_in`` reaches only scan inputs, whose checks depend on the enable.
+``scan_out`` is gated by ``scan_en`` and is constant in functional mode. The
+kit's scan flop checks its scan input whatever the enable, so each ``scan_in``
+is gated by ``scan_en`` too before the first flop of its chain.
 Registers of the synthesizer and tracker that drive more than 16 loads, counted
 through buffers and inverters, are cloned by load count and placement before
 the chains are stitched, so that every clone keeps its scan connection and
