@@ -34,7 +34,7 @@ DR-7              Three sample-path stages do not fit 889 ps at    Four stages i
 DR-8              Both spur tables and a context macro do not      Two macro columns, the western one         floorplan check in CI, congestion of
                   fit on a 180 um west edge.                       mirrored, facing a shared channel.         the first global placement
 DR-9              A ``clk`` chain cannot meet the 890 ps scan      Every ``scan_out`` and ``scan_in`` is      ``signoff`` timing in both modes, scan
-                  port budget against an 889 ps period.            gated by ``scan_en``, constant in         shift simulation
+                  port budget against an 889 ps period.            gated by ``scan_en``, constant in          shift simulation
                                                                    ``func``.
 DR-10             Covariance, reciprocal and quadrant registers    Every synthesizer and tracker register     fanout script after routing
                   drive 20 to 50 loads.                            over 16 loads is cloned before stitching.
