@@ -52,12 +52,18 @@ module spc_sample_path #(
         if (!port_reset_n) begin
             input_valid <= 1'b0;
             input_sync <= 1'b0;
-            input_take <= 1'b0;
         end else begin
             input_valid <= smp_i_valid;
             input_sync <= smp_i_valid & smp_i_sync;
-            input_take <= smp_i_valid & smp_i_sync & armed_next;
         end
+    end
+
+    // The take has many clones across the lanes, so it is kept off the port reset, whose
+    // budget leaves no time to reach them. A take at the edge where rst_n is first seen
+    // low lands only in registers that the core reset clears at the next edge, and from
+    // then on the cleared armed state holds it low.
+    always_ff @(posedge clk) begin
+        input_take <= smp_i_valid & smp_i_sync & armed_next;
     end
 
     always_ff @(posedge clk) begin
