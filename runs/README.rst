@@ -17,6 +17,8 @@ first_synthesis            synthesis       n/a       n/a         n/a      n/a   
 first_placement            3_3 (failed)    n/a       n/a         n/a      0.0998    n/a    19,347
 second placement           3_place         -97.1     -8,288      -2,561   < 0.10    n/a    19,745
 placed_timing              3_place         -147.5    -16,710     -13.0    0.0991    n/a    20,275
+switch_take (3a0ad4f)      3_place         -176.8    -8,464      n/a      0.0989    n/a    19,981
+switch_take (7af1fdc)      3_place         -80.7     -2,135      n/a      0.0991    n/a    19,964
 first_clock_tree           4_cts           -105.8    -4,079      -51.0    0.0991    n/a    n/a
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
@@ -31,6 +33,8 @@ Records:
 - ``first_clock_tree.rst``: the stock tree on that placement, with its skew
   and hold buffers.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
+- ``switch_take.rst``: the reset register, the switch take and the window
+  steps, placed again after each change.
 
 The second placement used the second synthesis and the first outline (56.5%
 at the floorplan). Its hold figure came from the flow's scan multicycles,

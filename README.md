@@ -23,12 +23,12 @@ The specification is `doc/plan.rst`, the ports, registers and memory map are in
 
 | target | bound | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, 3a0ad4f |
-| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 3a0ad4f |
-| bin dump to synthesizer | at most 23 cycles | 18 | bench `+test=workload`, 3a0ad4f |
-| bench against the reference model | every run passes | 10 of 10 runs pass | `signoff --only bench`, 3a0ad4f |
-| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | `signoff --only mutants`, 742b706 |
-| core clock at SS, placed | 889 ps, WNS no worse than -45 ps | WNS -147.5 ps, TNS -16,710 ps | `runs/placed_timing.rst`, bed57a7 |
+| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, 7af1fdc |
+| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 7af1fdc |
+| bin dump to synthesizer | at most 23 cycles | 18 | bench `+test=workload`, 7af1fdc |
+| bench against the reference model | every run passes | 10 of 10 runs pass | `signoff --only bench`, 7af1fdc |
+| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | `make ci` from a clean clone, 3a0ad4f |
+| core clock at SS, placed | 889 ps, WNS no worse than -45 ps | WNS -80.7 ps, TNS -2,135 ps | `runs/switch_take.rst`, 7af1fdc |
 | hold at FF, placed, ideal clocks | 0 | -13.0 ps (SRAM inputs, left to the tree's hold repair) | `runs/placed_timing.rst`, bed57a7 |
 | utilization at the floorplan | 54% | 54.5% | `runs/placed_timing.rst`, bed57a7 |
 | outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.39) | `flow/config.mk`, 5ddd2df |
@@ -51,12 +51,11 @@ modes, and the flow through placement with its floorplan, pin order
 
 Open:
 
-- Placed setup timing at SS misses the -45 ps goal. The two worst groups of
-  `runs/placed_timing.rst` (the switch take from `armed`, and the switch pulse
-  into the window sums) were moved in the RTL afterwards (commits ea04ff1 and
-  3a0ad4f). The phasor lookup index in the add-back (-70 ps) and the reciprocal's
-  last step (-27 ps) are not yet fixed, and no placement of the current RTL is
-  recorded.
+- Placed setup timing at SS misses the -45 ps goal by 36 ps
+  (`runs/switch_take.rst`). The worst path now carries the AXI request decode
+  into the next armed state across the die. The add-back's phasor index and the
+  reciprocal's last step, which `runs/placed_timing.rst` put at -70 and -27 ps,
+  have not been reworked.
 - The placed count is 95,235 cells against the plan's estimate of 50,000. No
   value of `SPURS` comes near it (`runs/size_choice.rst`).
 - Three mutants survive the bench: `memory_request` stuck at 1 in the access unit
