@@ -5,6 +5,9 @@ BUILD := build/flow
 WORK := $(CURDIR)/$(BUILD)
 RESULTS := $(BUILD)/results/asap7/spc/$(VARIANT)
 
+# Runs repeat exactly only at a fixed thread count.
+THREADS ?= 8
+
 # The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has no
 # scan twin, and scan flops stay usable for sizing.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -14,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK) \
 	FLOW_VARIANT=$(VARIANT) \
 	SPURS=$(SPURS) \
-	NUM_CORES=8 \
+	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan place cts route finish model \
