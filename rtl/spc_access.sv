@@ -17,6 +17,8 @@ module spc_access #(
     output logic [31:0]         response_data,
 
     output logic                select_write,
+    output logic                select_request,
+    output logic                select_slot,
     output logic [13:0]         select_value,
     input  logic                select_refused,
     output logic                select_waiting,
@@ -161,6 +163,8 @@ module spc_access #(
     assign register_write = execute && region_register && request_write;
 
     assign select_write = execute && is_select;
+    assign select_request = is_select;
+    assign select_slot = state == EXECUTE && !axi_reset && rst_n && !switch_take;
     assign select_value[7:0] = request_strobe[0] ? request_data[7:0] : select_current[7:0];
     assign select_value[13:8] = request_strobe[1] ? request_data[13:8] : select_current[13:8];
     assign select_waiting = state == SELECT;

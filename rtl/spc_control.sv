@@ -66,6 +66,8 @@ module spc_control #(
     logic [31:0]         response_data;
 
     logic                select_write;
+    logic                select_request;
+    logic                select_slot;
     logic [13:0]         select_value;
     logic                select_refused;
     logic [13:0]         select_current;
@@ -139,6 +141,8 @@ module spc_control #(
         .response_error        (response_error),
         .response_data         (response_data),
         .select_write          (select_write),
+        .select_request        (select_request),
+        .select_slot           (select_slot),
         .select_value          (select_value),
         .select_refused        (select_refused),
         .select_waiting        (select_waiting),
@@ -189,6 +193,8 @@ module spc_control #(
         .rst_n                 (rst_n),
         .scan_en               (scan_en),
         .select_write          (select_write),
+        .select_request        (select_request),
+        .select_slot           (select_slot),
         .select_value          (select_value),
         .select_refused        (select_refused),
         .select_current        (select_current),

@@ -6,6 +6,8 @@ module spc_plan_control #(
     input  logic                scan_en,
 
     input  logic                select_write,
+    input  logic                select_request,
+    input  logic                select_slot,
     input  logic [13:0]         select_value,
     output logic                select_refused,
     output logic [13:0]         select_current,
@@ -41,6 +43,9 @@ module spc_plan_control #(
     logic [7:0]          select_plan;
     logic [5:0]          select_range;
     logic                accept;
+    logic                accept_ready;
+    logic                active_ahead;
+    logic [5:0]          active_range_ahead;
     logic                arm;
     logic                context_held;
     logic                context_wanted;
@@ -64,7 +69,19 @@ module spc_plan_control #(
     assign fetch_plan = select_plan;
     assign fetch_range = select_range;
     assign select_refused = status_active && select_value[13:8] == active_range;
-    assign accept = select_write && !select_refused;
+
+    // The accept reaches the switch take on the east strip, so the select decode and range
+    // check are registered a cycle ahead. A request is unchanged from the cycle before it is
+    // executed, and no select is accepted in that cycle, so the early check sees the same
+    // operands and accept equals select_write && !select_refused.
+    assign active_ahead = status_active || switch_take;
+    assign active_range_ahead = switch_take ? select_range : active_range;
+
+    always_ff @(posedge clk) begin
+        accept_ready <= select_request && !(rst_n && active_ahead && select_value[13:8] == active_range_ahead);
+    end
+
+    assign accept = select_slot && accept_ready;
     assign context_held = row_hold && row_hold_row == select_range;
     assign arm = fetch_ready && (select_respond || !select_waiting);
 

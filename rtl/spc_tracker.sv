@@ -59,6 +59,9 @@ module spc_tracker #(
     logic [5:0]             schedule_count;
     logic                   first_pending;
     logic                   frame_active;
+    logic                   window_capture;
+    logic                   window_retire;
+    logic                   window_accumulate;
     logic [4:0]             age;
     logic                   load_allowed;
     logic                   frame_first;
@@ -339,17 +342,24 @@ module spc_tracker #(
         assign context_write_data[511:SPURS*128] = spare;
     end
 
-    // The window takes its steps from the frame age alone, without the cancel, which comes
-    // late from the switch pulse. A cancelled frame stores and writes back nothing, and the
-    // next frame's capture reloads both registers, so its sums are never used.
+    // The window takes its steps from the frame age alone, decoded a cycle ahead and without
+    // the cancel, which comes late from the switch pulse. A cancelled frame stores and writes
+    // back nothing, and the next frame's capture reloads both registers, so its sums are
+    // never used.
+    always_ff @(posedge clk) begin
+        window_capture <= rst_n && frame_active && age == CAPTURE_AGE - 5'd1;
+        window_retire <= rst_n && frame_active && age == RETIRE_AGE - 5'd1;
+        window_accumulate <= rst_n && frame_active && age == ACCUMULATE_AGE - 5'd1;
+    end
+
     spc_tracker_window #(.SPURS(SPURS)) u_window (
         .clk               (clk),
         .scan_en           (scan_en),
-        .capture           (frame_active && age == CAPTURE_AGE),
-        .retire            (frame_active && age == RETIRE_AGE),
+        .capture           (window_capture),
+        .retire            (window_retire),
         .bin_load          (bin_valid),
         .store             (live && age == STORE_AGE),
-        .accumulate        (frame_active && age == ACCUMULATE_AGE),
+        .accumulate        (window_accumulate),
         .first             (frame_first),
         .full              (window_full),
         .row_sum           (row_sum),
