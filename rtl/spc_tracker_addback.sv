@@ -48,6 +48,7 @@ module spc_tracker_addback #(
 
     logic [4:0]            next_age;
     logic                  next_live;
+    logic [1:0]            next_item;
     logic                  phase_step;
     logic                  lookup_step;
     logic [1:0]            lookup_item;
@@ -73,6 +74,7 @@ module spc_tracker_addback #(
     logic [PAIRS*32-1:0]   phase;
     logic [PAIRS*10-1:0]   old_index;
     logic [PAIRS*10-1:0]   phase_top;
+    logic [PAIRS*10-1:0]   phase_next_top;
     logic [PAIRS*24-1:0]   phasor;
     logic [PAIRS*24-1:0]   old_phasor;
     logic [PAIRS*40-1:0]   covariance;
@@ -81,6 +83,7 @@ module spc_tracker_addback #(
     logic [9:0]            lookup_new_index;
     logic [9:0]            lookup_old_index;
     logic [9:0]            lookup_index;
+    logic [9:0]            next_lookup_index;
     logic signed [11:0]    cosine;
     logic signed [11:0]    sine;
 
@@ -161,6 +164,7 @@ module spc_tracker_addback #(
     // selects an operand are registered a cycle ahead, so that the select starts at a flop.
     assign next_age = start ? 5'd0 : age + 5'd1;
     assign next_live = start || live;
+    assign next_item = 2'(next_age - 5'(LOOKUP_AGE));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -172,7 +176,7 @@ module spc_tracker_addback #(
             weight_rows_spur <= '0;
         end else begin
             lookup_step <= next_live && next_age >= 5'(LOOKUP_AGE) && next_age < 5'(LOOKUP_AGE + 2 * PAIRS);
-            lookup_item <= 2'(next_age - 5'(LOOKUP_AGE));
+            lookup_item <= next_item;
             coupling_rows_step <= next_live && next_age >= 5'(COUPLING_AGE) && next_age < 5'(COUPLING_AGE + PAIRS);
             coupling_rows_pair <= 2'(next_age - 5'(COUPLING_AGE));
             weight_rows_step <= next_live && next_age < 5'(SPURS);
@@ -218,35 +222,44 @@ module spc_tracker_addback #(
     for (genvar pair = 0; pair < PAIRS; pair++) begin : g_phase
         logic [31:0] base;
         logic [31:0] difference;
+        logic [31:0] next_phase;
         logic [9:0]  old_top;
         logic [21:0] unused_old_phase;
 
         assign base = first ? {start_difference[pair*16 +: 16], 16'd0} : phase[pair*32 +: 32];
         assign difference = step_difference[pair*32 +: 32];
+        assign next_phase = base + (difference << 6);
         assign {old_top, unused_old_phase} = base + (difference << 6) - (difference << 14);
 
         always_ff @(posedge phase_clock) begin
-            phase[pair*32 +: 32] <= base + (difference << 6);
+            phase[pair*32 +: 32] <= next_phase;
             old_index[pair*10 +: 10] <= old_top;
         end
 
         assign phase_top[pair*10 +: 10] = phase[pair*32+22 +: 10];
+        assign phase_next_top[pair*10 +: 10] = next_phase[31:22];
     end
 
-    // phasor lookups, new and old of each pair in turn
+    // Phasor lookups, new and old of each pair in turn. The index is registered a cycle
+    // ahead. The first is taken from the phase adder, since the phase register is loaded
+    // in that same cycle.
     spc_select #(.COUNT(PAIRS), .WIDTH(10)) u_new_index_select (
         .values   (phase_top),
-        .index    ({1'b0, lookup_item[1]}),
+        .index    ({1'b0, next_item[1]}),
         .selected (lookup_new_index)
     );
 
     spc_select #(.COUNT(PAIRS), .WIDTH(10)) u_old_index_select (
         .values   (old_index),
-        .index    ({1'b0, lookup_item[1]}),
+        .index    ({1'b0, next_item[1]}),
         .selected (lookup_old_index)
     );
 
-    assign lookup_index = lookup_item[0] ? lookup_old_index : lookup_new_index;
+    assign next_lookup_index = next_item == 2'd0 ? phase_next_top[9:0] : next_item[0] ? lookup_old_index : lookup_new_index;
+
+    always_ff @(posedge clk) begin
+        lookup_index <= next_lookup_index;
+    end
 
     spc_quarter_wave u_quarter_wave (
         .index  (lookup_index),
