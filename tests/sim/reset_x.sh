@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# usage: tests/sim/reset_x.sh [bench]
+# usage: tests/sim/reset_x.sh [bench], or NETLIST=final.v tests/sim/reset_x.sh [bench]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 bench=${1:-tb/spc_reset_x_tb.sv}
-work=build/sim/reset_x
+work=build/sim/reset_x${NETLIST:+_netlist}
 mkdir -p "$work"
 
 for tool in iverilog vvp python3; do
@@ -34,9 +34,18 @@ for macro in fakeram_256x128 fakeram7_256x32; do
 done
 models+=(tb/models/*.v tb/models/*.sv)
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ -n "${NETLIST:-}" ]; then
+    if [ ! -f "$NETLIST" ]; then
+        echo "reset_x: FAIL, no netlist at $NETLIST"
+        exit 1
+    fi
+    tests/sim/cell_models.sh "$work/cells.v"
+    design=("$NETLIST" "$work/cells.v")
+else
+    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+fi
 
-iverilog -g2012 -o "$work/spc_reset_x.vvp" -s spc_reset_x_tb "${rtl[@]}" "${models[@]}" "$bench" \
+iverilog -g2012 -o "$work/spc_reset_x.vvp" -s spc_reset_x_tb "${design[@]}" "${models[@]}" "$bench" \
     > "$work/compile.log" 2>&1 || {
     grep -v "sorry" "$work/compile.log" | tail -20
     echo "reset_x: FAIL, compile error"
