@@ -88,7 +88,42 @@ report [expr {[llength $stale] ? "FAIL" : "PASS"}] table_current \
 
 # Worst path into each register at SS. Both clocks rise at 0, so a path
 # launches at 0 and its data delay, clock-to-output included, is the arrival
-# less the launching register's clock latency.
+# less the latest clock arrival at the launching register, which is 0 before
+# the tree is built. A path from a port counts from the clock edge.
+set latencies {}
+proc launch_latency {start} {
+  if {[$start is_top_level_port]} {
+    return 0
+  }
+  set inst [$start instance]
+  set name [get_full_name $inst]
+  if {[dict exists $::latencies $name]} {
+    return [dict get $::latencies $name]
+  }
+  set clock_pin [$inst find_pin CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst find_pin clk]
+  }
+  if {$clock_pin eq "NULL"} {
+    error "$name launches a path but has no clock pin"
+  }
+  set latest ""
+  set paths [[lindex [$clock_pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ \S+ \^ \(clock (prop|ideal)\)} [$path tag] -> mode]} {
+      set arrival [expr {$mode eq "ideal" ? 0.0 : [$path arrival]}]
+      set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no clock arrives at [get_full_name $clock_pin]"
+  }
+  dict set ::latencies $name $latest
+  return $latest
+}
+
 set period [get_property [get_clocks clk] period]
 set least [expr {0.6 * $period}]
 set pins {}
@@ -109,10 +144,11 @@ foreach path_end [find_timing_paths -to $pins -path_delay max -group_path_count 
     error "$end is captured by [get_name [$path_end target_clk]]"
   }
   set stage [dict get $stage_of $end]
-  set delay [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e12}]
+  set start [get_property $path_end startpoint]
+  set delay [expr {([$path_end data_arrival_time] - [launch_latency $start]) * 1e12}]
   dict incr timed $stage
   if {![dict exists $worst $stage] || $delay > [lindex [dict get $worst $stage] 0]} {
-    dict set worst $stage [list $delay [string map {\\ {}} [get_full_name [get_property $path_end startpoint]]] $end]
+    dict set worst $stage [list $delay [string map {\\ {}} [get_full_name $start]] $end]
   }
 }
 
