@@ -171,7 +171,7 @@ foreach inst [$block getInsts] {
     lappend problems "$name has no original"
     continue
   }
-  if {[regsub {x\d+_} [[$inst getMaster] getName] {_}] ne [regsub {x\d+_} [[$original getMaster] getName] {_}]} {
+  if {[regsub {x\d+_.*$} [[$inst getMaster] getName] {}] ne [regsub {x\d+_.*$} [[$original getMaster] getName] {}]} {
     lappend problems "$name is a [[$inst getMaster] getName], its original a [[$original getMaster] getName]"
   }
   foreach pin {D SE} {
