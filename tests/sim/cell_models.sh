@@ -15,7 +15,7 @@ lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # The kit's Verilog models name only RVT cells, so the models are taken from the
 # functions in the slow Liberty of both threshold voltages. Yosys leaves out the
-# clock gate, whose model is in tb/models.
+# clock gate, whose LVT model is in tb/models and gives the SLVT one here.
 script=""
 for group in AO INVBUF OA SEQ SIMPLE; do
     for flavour in LVT SLVT; do
@@ -33,3 +33,4 @@ yosys -q -p "${script}write_verilog -noattr $output" > "$output.log" 2>&1 || {
     echo "cell_models: FAIL, yosys could not write the models"
     exit 1
 }
+sed 's/\bICGx1_ASAP7_75t_L\b/ICGx1_ASAP7_75t_SL/' "$(dirname "$0")/../../tb/models/ICGx1_ASAP7_75t_L.v" >> "$output"
