@@ -21,7 +21,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan place cts route finish model \
-	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean
+	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean \
+	own-checks own-checks-fails check-stages check-fanout check-vt check-clocks check-scan \
+	check-reset-netlist final-netlist
 
 all: place
 
@@ -78,6 +80,72 @@ check-floorplan-fails:
 # the flow's own checks must stop on planted faults
 check-flow-fails:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/flow_check_faults.tcl PROJECT_CASES=$(CURDIR)/tests/cases
+
+# the project's own checks on the routed database, with extracted parasitics
+# when a SPEF is given for each corner
+FINAL_DB ?= $(RESULTS)/6_final.odb
+CHAINS_FILE ?= $(RESULTS)/scan_chains.txt
+SPEF_SLOW ?=
+SPEF_FAST ?=
+SIM := build/sim
+OWN = FLOW_HOME=$(FLOW_HOME) CHAINS_FILE=$(CHAINS_FILE) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	openroad -no_init -no_splash -exit -threads $(THREADS)
+
+own-checks:
+	$(MAKE) -k check-stages check-fanout check-vt check-clocks check-scan check-reset-netlist
+
+check-stages:
+	FINAL_DB=$(FINAL_DB) $(OWN) scripts/stage_balance.tcl
+
+check-fanout:
+	FINAL_DB=$(FINAL_DB) $(OWN) scripts/register_fanout.tcl
+
+check-vt:
+	FINAL_DB=$(FINAL_DB) $(OWN) scripts/vt_share.tcl
+
+# Clock pin slew has no target, because no constraint limits the slew on clock
+# paths. clock_figures.tcl fails once one does.
+check-clocks:
+	FINAL_DB=$(FINAL_DB) $(OWN) scripts/clock_figures.tcl
+
+final-netlist:
+	mkdir -p $(SIM)
+	FINAL_DB=$(FINAL_DB) NETLIST=$(SIM)/final.v $(OWN) scripts/write_netlist.tcl
+
+check-scan: final-netlist
+	FLOW_HOME=$(FLOW_HOME) NETLIST=$(SIM)/final.v CHAINS=$(CHAINS_FILE) tests/sim/scan_shift.sh
+
+check-reset-netlist: final-netlist
+	FLOW_HOME=$(FLOW_HOME) NETLIST=$(SIM)/final.v tests/sim/reset_x.sh
+
+# each own check must fail on a copy of the database with planted faults, or
+# on a stage table or limits file made wrong
+FAULTS := $(BUILD)/own_faults
+own-checks-fails:
+	FAULTS_IN=$(FINAL_DB) FAULTS_OUT=$(FAULTS).odb CHAINS_FILE=$(CHAINS_FILE) \
+		openroad -no_init -no_splash -exit tests/cases/own_check_faults.tcl
+	sed -f tests/cases/short_stage.sed scripts/stages.txt > $(FAULTS)_stages.txt
+	if cmp -s scripts/stages.txt $(FAULTS)_stages.txt; then echo "short_stage.sed changed nothing"; exit 1; fi
+	if FINAL_DB=$(FINAL_DB) STAGE_TABLE=$(FAULTS)_stages.txt $(OWN) scripts/stage_balance.tcl > $(FAULTS)_stages.log 2>&1; then \
+		echo "stage_balance passed a stage without work"; exit 1; fi
+	grep "^FAIL stage sample_delay:" $(FAULTS)_stages.log
+	if FINAL_DB=$(FAULTS).odb $(OWN) scripts/register_fanout.tcl > $(FAULTS)_fanout.log 2>&1; then \
+		echo "register_fanout passed a design with faults"; exit 1; fi
+	grep "^FAIL fanout:" $(FAULTS)_fanout.log
+	grep "^FAIL clones:" $(FAULTS)_fanout.log
+	if FINAL_DB=$(FAULTS).odb $(OWN) scripts/vt_share.tcl > $(FAULTS)_vt.log 2>&1; then \
+		echo "vt_share passed a design with half its cells in SLVT"; exit 1; fi
+	grep "^FAIL slvt_share:" $(FAULTS)_vt.log
+	if FINAL_DB=$(FINAL_DB) LIMITS_FILE=tests/cases/skew_limit.toml $(OWN) scripts/clock_figures.tcl > $(FAULTS)_clocks.log 2>&1; then \
+		echo "clock_figures passed a skew bar that it does not judge"; exit 1; fi
+	grep "^FAIL limits:" $(FAULTS)_clocks.log
+	FINAL_DB=$(FAULTS).odb NETLIST=$(FAULTS).v $(OWN) scripts/write_netlist.tcl
+	if FLOW_HOME=$(FLOW_HOME) NETLIST=$(FAULTS).v CHAINS=$(CHAINS_FILE) SIM_WORK=$(SIM)/scan_shift_faults \
+		tests/sim/scan_shift.sh > $(FAULTS)_scan.log 2>&1; then echo "scan_shift passed a broken chain"; exit 1; fi
+	grep "^scan_shift: FAIL chain 2:" $(FAULTS)_scan.log
+	if FLOW_HOME=$(FLOW_HOME) NETLIST=$(FAULTS).v tests/sim/reset_x.sh > $(FAULTS)_reset.log 2>&1; then \
+		echo "reset_x passed an output register without its D input"; exit 1; fi
+	grep "^reset_x: FAIL" $(FAULTS)_reset.log
 
 # worst setup paths of the placed design at the slow corner
 paths:

@@ -1,0 +1,1 @@
+s/^stage sample_delay delay$/stage sample_delay stage/
