@@ -54,7 +54,8 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 
-# extracted parasitics when a SPEF is given for each corner, else placement estimates
+# Extracted parasitics when a SPEF is given for each corner, else placement
+# estimates with the clock wires on M5, as the flow builds the tree.
 set spefs {}
 foreach corner $corners {
   set key SPEF_[string toupper $corner]
@@ -65,7 +66,7 @@ foreach corner $corners {
 }
 if {[llength $spefs] == 0} {
   source $platform_dir/setRC.tcl
-  source $project_dir/flow/clock_wires.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimates"
 } elseif {[llength $spefs] == [llength $corners]} {
