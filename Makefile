@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route finish model \
+.PHONY: all synth floorplan place cts grt route finish model \
 	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean
 
 all: place
@@ -45,13 +45,17 @@ cts:
 	test -f $(RESULTS)/3_place.odb || $(MAKE) place
 	$(ORFS) do-cts
 
-route:
+grt:
 	test -f $(RESULTS)/4_cts.odb || $(MAKE) cts
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+
+route:
+	test -f $(RESULTS)/5_1_grt.odb || $(MAKE) grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	test -f $(RESULTS)/5_route.odb || $(MAKE) route
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.odb $(BUILD)/final.odb
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.gds $(BUILD)/final.gds
 
