@@ -173,6 +173,11 @@ module spc_tb;
     logic [1:0]  result_response [int];
     longint      accept_edge [int];
     longint      response_edge [int];
+    longint      write_release;
+    longint      write_resets;
+    longint      write_switch;
+    longint      bvalid_rise;
+    longint      core_reset_edges;
     bit          lost_write_valid;
     logic [15:0] lost_write_address;
     logic [31:0] lost_write_old;
@@ -198,6 +203,7 @@ module spc_tb;
     longint      valid_count;
     longint      pairs_judged;
     int          held_at_accept;
+    int          held_writes_timed [2];
     int          replayed_writes;
     int          settled_old;
     int          settled_new;
@@ -403,6 +409,7 @@ module spc_tb;
 
     function automatic void accept_write(longint e);
         logic [31:0] old_data;
+        spc_frame    frame;
         write_phase = 2;
         accept_edge[write_access.tag] = e;
         write_modeled = judge_axi && write_access.check;
@@ -412,6 +419,14 @@ module spc_tb;
                 held_at_accept++;
             if (write_access.address[15:2] == SELECT_ADDRESS[15:2] && model.row_held(int'(write_access.data[13:8])))
                 held_at_accept++;
+            write_release = -1;
+            if (write_access.address >= 16'h8000 && write_access.address < 16'h9000) begin
+                frame = model.holder(int'((write_access.address - 16'h8000) >> 6));
+                if (frame != null)
+                    write_release = frame.dump_edge + 14 + SPURS + model_offset;
+            end
+            write_resets = core_reset_edges;
+            write_switch = longint'(model.last_switch_edge());
             void'(model.axi_read(32'(write_access.address), old_data));
             write_old_data = old_data;
             write_expected_error = model.axi_write(32'(write_access.address), write_access.data, write_access.strobe);
@@ -419,11 +434,26 @@ module spc_tb;
     endfunction
 
     function automatic void complete_write(longint e, logic [1:0] response);
+        longint write_edge;
         if (write_modeled)
             writes_judged++;
         if (write_modeled && response !== (write_expected_error ? SLVERR : OKAY))
             error($sformatf("write %04x data %08x strobe %b: response %b, model %b", write_access.address,
                 write_access.data, write_access.strobe, response, write_expected_error ? SLVERR : OKAY));
+
+        // A write that waits for a write-back reads the row two edges after the write-back edge and writes it
+        // two edges later. Unheld, it writes five edges after its handshake. bvalid rises at the first aclk edge
+        // two or more edges after the write.
+        if (write_modeled && write_release >= 0 && core_reset_edges == write_resets
+                && longint'(model.last_switch_edge()) == write_switch) begin
+            write_edge = accept_edge[write_access.tag] + 5;
+            if (write_release + 4 > write_edge)
+                write_edge = write_release + 4;
+            held_writes_timed[int'(write_release % 2)]++;
+            if (bvalid_rise != even_edge(write_edge + 2))
+                error($sformatf("write %04x held until the write-back at edge %0d: bvalid at edge %0d, expected %0d",
+                    write_access.address, write_release, bvalid_rise, even_edge(write_edge + 2)));
+        end
         result_response[write_access.tag] = response;
         response_edge[write_access.tag] = e;
         latency_count[int'(e - accept_edge[write_access.tag])]++;
@@ -560,8 +590,10 @@ module spc_tb;
         seen_valid[slot] = smp_o_valid;
         seen_sync[slot] = smp_o_sync;
         seen_data[slot] = smp_o_data;
-        if (!rst_n)
+        if (!rst_n) begin
             core_reset_seen = 1;
+            core_reset_edges++;
+        end
         if (aclk_edge && !aresetn)
             axi_reset_seen = 1;
         judged[slot] = core_reset_seen;
@@ -569,6 +601,8 @@ module spc_tb;
         arm_now = aclk_edge && aresetn && write_phase == 2 && write_modeled && write_access.address[15:2] == SELECT_ADDRESS[15:2]
             && s_axi_bvalid && !bvalid_after_last && s_axi_bresp == OKAY;
         if (aclk_edge) begin
+            if (s_axi_bvalid && !bvalid_after_last)
+                bvalid_rise = e;
             bvalid_after_last = s_axi_bvalid;
         end
 
@@ -1244,9 +1278,11 @@ module spc_tb;
         longint dump;
         longint target;
         int     tag;
+        int     range;
+        int     word;
         logic [31:0] data;
 
-        edge_limit = 13000;
+        edge_limit = 16000;
         standard_plans();
         reset_both(2);
         use_tones(1, 500.0, 300.0, 700.0, 8);
@@ -1337,9 +1373,33 @@ module spc_tb;
         switch_at(sync_edge, 10);
         wait_edges(200);
         check_row(10);
-        $display("holds: %0d writes and selects met a held row", held_at_accept);
+
+        // writes across a frame's hold, after a switch at an even and at an odd edge
+        for (int parity = 0; parity < 2; parity++) begin
+            range = 11 + parity;
+            select(1 + parity, range);
+            sync_edge = edge_index + 3;
+            if (sync_edge % 2 != parity)
+                sync_edge++;
+            switch_at(sync_edge, range);
+            for (int k = 0; k < 9; k++) begin
+                dump = next_dump(edge_index + 20);
+                word = 4 * random_below(SPURS) + random_below(4);
+                if (word % 4 < 2)
+                    present_at(even_edge(dump - 9 + 3 * k), tag, 1, row_address(range, word),
+                        32'(random_below(1 << 24) - (1 << 23)));
+                else
+                    present_at(even_edge(dump - 9 + 3 * k), tag, 1, row_address(range, word), random32(), 4'(random32()));
+                wait_tag(tag);
+            end
+            check_row(range);
+        end
+        $display("holds: %0d writes and selects met a held row, %0d held writes timed after a write-back at an even edge and %0d at an odd one",
+            held_at_accept, held_writes_timed[0], held_writes_timed[1]);
         if (held_at_accept < 4)
             error("the hold cases did not meet held rows");
+        if (held_writes_timed[0] == 0 || held_writes_timed[1] == 0)
+            error("held writes were not timed after write-backs at both edge parities");
     endtask
 
     // a range switch with its sync at every offset after a dump
@@ -1959,6 +2019,11 @@ module spc_tb;
         read_hold = 0;
         read_hold_value = '0;
         next_tag = 1;
+        write_release = -1;
+        write_resets = 0;
+        write_switch = 0;
+        bvalid_rise = -1;
+        core_reset_edges = 0;
         lost_write_valid = 0;
         lost_write_address = '0;
         lost_write_old = '0;
@@ -1975,6 +2040,7 @@ module spc_tb;
         valid_count = 0;
         pairs_judged = 0;
         held_at_accept = 0;
+        held_writes_timed = '{0, 0};
         replayed_writes = 0;
         settled_old = 0;
         settled_new = 0;
