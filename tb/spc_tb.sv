@@ -1197,10 +1197,14 @@ module spc_tb;
 
     task automatic test_saturation();
         longint sync_edge;
+        longint dump;
+        int     tag;
         int     saturated_bins [4];
+        int     words [5];
+        logic [31:0] states [5];
         logic [31:0] data;
 
-        edge_limit = 13000;
+        edge_limit = 15500;
         standard_plans();
         reset_both(2);
         use_tones(1, 0.0, 0.0, 0.0, 0);
@@ -1265,6 +1269,21 @@ module spc_tb;
         check_row(8);
         for (int i = 1; i <= 8; i++)
             read_word(history_address(0, (int'(model.frame_count()) - 2 * i) % 256), data);
+
+        // With tracking off, spur 0's gain of 1500 with either sign in each part lifts the saturated bins of
+        // the same sweep beyond the range of the history both ways, and spur 1's state of 2047.75 is applied
+        // as 2047. The writes reach the active row after a write-back, so that they never meet a row read.
+        write_word(CONTROL_ADDRESS, 32'h0000_0000);
+        states = '{32'h05DC_0000, 32'hFA24_0000, 32'h07FF_C000, 32'hFA24_0000, 32'h05DC_0000};
+        words = '{0, 1, 5, 0, 1};
+        for (int i = 0; i < 5; i++) begin
+            dump = next_dump(edge_index + 12);
+            present_at(even_edge(dump + 2), tag, 1, row_address(8, words[i]), states[i]);
+            wait_tag(tag);
+            if (i == 2 || i == 4)
+                wait_edges(32 * 32);
+        end
+        check_row(8);
 
         use_tones(1, 0.0, 0.0, 0.0, 0);
         wait_edges(12);
@@ -1414,6 +1433,7 @@ module spc_tb;
 
         edge_limit = 9000;
         standard_plans();
+
         reset_both(2);
         use_tones(1, 450.0, 380.0, 290.0, 10);
         stream_mode = 1;
