@@ -1434,6 +1434,9 @@ module spc_tb;
         edge_limit = 9000;
         standard_plans();
 
+        // plan 2 pairs spurs 0 and 2 with a coupling below the clamp
+        set_descriptor(2, 0, 32'h0FD9_3C21, 16'h0F0F, 1, 2, 1, -2048);
+        set_descriptor(2, 2, 32'h4E0D_77A3, 16'hC3C3, 1, 0, 1, 0);
         reset_both(2);
         use_tones(1, 450.0, 380.0, 290.0, 10);
         stream_mode = 1;
