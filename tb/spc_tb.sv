@@ -1204,7 +1204,7 @@ module spc_tb;
         logic [31:0] states [5];
         logic [31:0] data;
 
-        edge_limit = 15500;
+        edge_limit = 18500;
         standard_plans();
         reset_both(2);
         use_tones(1, 0.0, 0.0, 0.0, 0);
@@ -1282,6 +1282,26 @@ module spc_tb;
             wait_tag(tag);
             if (i == 2 || i == 4)
                 wait_edges(32 * 32);
+        end
+        check_row(8);
+
+        // the same sweep beside spurs 1 and 2, whose bins saturate in their own lanes
+        for (int s = 1; s < SPURS; s++) begin
+            use_tones(1, 0.0, s == 1 ? 32767.0 : 0.0, s == 2 ? 32767.0 : 0.0, 0);
+            tone_square[s] = 1;
+            tone_step[s] = plan_words[1][2 * s] + 32'h0020_0000;
+            for (int i = 0; i < 4; i++)
+                saturated_bins[i] = 0;
+            repeat (40) begin
+                wait_edges(32);
+                if (model.last_bin_i[s] == 32767 || model.last_bin_q[s] == 32767)
+                    saturated_bins[2 * (int'(model.frame_count() - 1) % 2)]++;
+                if (model.last_bin_i[s] == -32768 || model.last_bin_q[s] == -32768)
+                    saturated_bins[2 * (int'(model.frame_count() - 1) % 2) + 1]++;
+            end
+            foreach (saturated_bins[i])
+                if (saturated_bins[i] == 0)
+                    error($sformatf("spur %0d's bins did not saturate both ways in both accumulators", s));
         end
         check_row(8);
 
