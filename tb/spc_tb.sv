@@ -1101,7 +1101,18 @@ module spc_tb;
         return int'((rho * model.schedule.covariance_i[s] + 16384) >>> 15);
     endfunction
 
-    // overlapping pair (0, 2) with spur 1 single, then a close pair (1, 2)
+    // det = 65536 - round(cf.i^2 + cf.q^2, 14) of the active plan's pair (s, p)
+    function automatic int pair_determinant(int s);
+        longint rho;
+        longint coupling_i;
+        longint coupling_q;
+        rho = model.schedule.rho[s];
+        coupling_i = (rho * model.schedule.covariance_i[s] + 16384) >>> 15;
+        coupling_q = (rho * model.schedule.covariance_q[s] + 16384) >>> 15;
+        return int'(65536 - ((coupling_i * coupling_i + coupling_q * coupling_q + 8192) >>> 14));
+    endfunction
+
+    // overlapping pair (0, 2) with spur 1 single, a close pair (1, 2), then a still pair (1, 2)
 
     task automatic test_pairs();
         longint      sync_edge;
@@ -1113,9 +1124,10 @@ module spc_tb;
         int          coupling;
         int          coupling_low;
         int          coupling_high;
+        int          determinant;
         logic [31:0] data;
 
-        edge_limit = 26000;
+        edge_limit = 36000;
         standard_plans();
         step0 = 32'h0A3D_70A4;
         difference = 32'h0140_0000;
@@ -1191,6 +1203,33 @@ module spc_tb;
         if (coupling_high - coupling_low < 4096)
             error("the close pair's coupling did not sweep");
         check_row(6);
+
+        // Spurs 1 and 2 only 256 phase units apart keep u nearly still, so that C grows to full size over
+        // the fill and the determinant falls through the lower half of the seed table. The coupling of
+        // 1779 is below the window's response, to give the coupling products mixed Booth digits.
+        set_descriptor(10, 0, 32'h3000_1234, 16'h0777, 1);
+        set_descriptor(10, 1, 32'h2222_2222, 16'h1000, 1, 2, 1, 1779);
+        set_descriptor(10, 2, 32'h2222_2322, 16'h1800, 1, 1, 1, 0);
+        set_descriptor(10, 3, 32'h0, 16'h0, 0);
+        write_plan(10);
+        for (int s = 0; s < 4; s++)
+            set_gain(9, s, 0.0, 0.0);
+        write_row(9);
+        use_tones(10, 200.0, 400.0, 250.0, 8);
+        write_word(CONTROL_ADDRESS, 32'h0000_0102);
+        select(10, 9);
+        sync_edge = edge_index + 3;
+        switch_at(sync_edge, 9);
+        while (edge_index < dump_edge(255 + 24)) begin
+            wait_edges(32 * 4);
+            if (edge_index > dump_edge(255))
+                check_gains(9);
+        end
+        determinant = pair_determinant(1);
+        $display("pairs: still pair determinant %0d", determinant);
+        if (determinant >= 17408)
+            error("the still pair's determinant did not fall to the lower seeds");
+        check_row(9);
     endtask
 
     // saturated output, bins and gain states
