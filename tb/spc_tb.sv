@@ -173,6 +173,11 @@ module spc_tb;
     logic [1:0]  result_response [int];
     longint      accept_edge [int];
     longint      response_edge [int];
+    longint      write_release;
+    longint      write_resets;
+    longint      write_switch;
+    longint      bvalid_rise;
+    longint      core_reset_edges;
     bit          lost_write_valid;
     logic [15:0] lost_write_address;
     logic [31:0] lost_write_old;
@@ -198,6 +203,7 @@ module spc_tb;
     longint      valid_count;
     longint      pairs_judged;
     int          held_at_accept;
+    int          held_writes_timed [2];
     int          replayed_writes;
     int          settled_old;
     int          settled_new;
@@ -403,6 +409,7 @@ module spc_tb;
 
     function automatic void accept_write(longint e);
         logic [31:0] old_data;
+        spc_frame    frame;
         write_phase = 2;
         accept_edge[write_access.tag] = e;
         write_modeled = judge_axi && write_access.check;
@@ -412,6 +419,14 @@ module spc_tb;
                 held_at_accept++;
             if (write_access.address[15:2] == SELECT_ADDRESS[15:2] && model.row_held(int'(write_access.data[13:8])))
                 held_at_accept++;
+            write_release = -1;
+            if (write_access.address >= 16'h8000 && write_access.address < 16'h9000) begin
+                frame = model.holder(int'((write_access.address - 16'h8000) >> 6));
+                if (frame != null)
+                    write_release = frame.dump_edge + 14 + SPURS + model_offset;
+            end
+            write_resets = core_reset_edges;
+            write_switch = longint'(model.last_switch_edge());
             void'(model.axi_read(32'(write_access.address), old_data));
             write_old_data = old_data;
             write_expected_error = model.axi_write(32'(write_access.address), write_access.data, write_access.strobe);
@@ -419,11 +434,26 @@ module spc_tb;
     endfunction
 
     function automatic void complete_write(longint e, logic [1:0] response);
+        longint write_edge;
         if (write_modeled)
             writes_judged++;
         if (write_modeled && response !== (write_expected_error ? SLVERR : OKAY))
             error($sformatf("write %04x data %08x strobe %b: response %b, model %b", write_access.address,
                 write_access.data, write_access.strobe, response, write_expected_error ? SLVERR : OKAY));
+
+        // A write that waits for a write-back reads the row two edges after the write-back edge and writes it
+        // two edges later. Unheld, it writes five edges after its handshake. bvalid rises at the first aclk edge
+        // two or more edges after the write.
+        if (write_modeled && write_release >= 0 && core_reset_edges == write_resets
+                && longint'(model.last_switch_edge()) == write_switch) begin
+            write_edge = accept_edge[write_access.tag] + 5;
+            if (write_release + 4 > write_edge)
+                write_edge = write_release + 4;
+            held_writes_timed[int'(write_release % 2)]++;
+            if (bvalid_rise != even_edge(write_edge + 2))
+                error($sformatf("write %04x held until the write-back at edge %0d: bvalid at edge %0d, expected %0d",
+                    write_access.address, write_release, bvalid_rise, even_edge(write_edge + 2)));
+        end
         result_response[write_access.tag] = response;
         response_edge[write_access.tag] = e;
         latency_count[int'(e - accept_edge[write_access.tag])]++;
@@ -560,8 +590,10 @@ module spc_tb;
         seen_valid[slot] = smp_o_valid;
         seen_sync[slot] = smp_o_sync;
         seen_data[slot] = smp_o_data;
-        if (!rst_n)
+        if (!rst_n) begin
             core_reset_seen = 1;
+            core_reset_edges++;
+        end
         if (aclk_edge && !aresetn)
             axi_reset_seen = 1;
         judged[slot] = core_reset_seen;
@@ -569,6 +601,8 @@ module spc_tb;
         arm_now = aclk_edge && aresetn && write_phase == 2 && write_modeled && write_access.address[15:2] == SELECT_ADDRESS[15:2]
             && s_axi_bvalid && !bvalid_after_last && s_axi_bresp == OKAY;
         if (aclk_edge) begin
+            if (s_axi_bvalid && !bvalid_after_last)
+                bvalid_rise = e;
             bvalid_after_last = s_axi_bvalid;
         end
 
@@ -1067,7 +1101,18 @@ module spc_tb;
         return int'((rho * model.schedule.covariance_i[s] + 16384) >>> 15);
     endfunction
 
-    // overlapping pair (0, 2) with spur 1 single, then a close pair (1, 2)
+    // det = 65536 - round(cf.i^2 + cf.q^2, 14) of the active plan's pair (s, p)
+    function automatic int pair_determinant(int s);
+        longint rho;
+        longint coupling_i;
+        longint coupling_q;
+        rho = model.schedule.rho[s];
+        coupling_i = (rho * model.schedule.covariance_i[s] + 16384) >>> 15;
+        coupling_q = (rho * model.schedule.covariance_q[s] + 16384) >>> 15;
+        return int'(65536 - ((coupling_i * coupling_i + coupling_q * coupling_q + 8192) >>> 14));
+    endfunction
+
+    // overlapping pair (0, 2) with spur 1 single, a close pair (1, 2), then a still pair (1, 2)
 
     task automatic test_pairs();
         longint      sync_edge;
@@ -1079,9 +1124,10 @@ module spc_tb;
         int          coupling;
         int          coupling_low;
         int          coupling_high;
+        int          determinant;
         logic [31:0] data;
 
-        edge_limit = 26000;
+        edge_limit = 36000;
         standard_plans();
         step0 = 32'h0A3D_70A4;
         difference = 32'h0140_0000;
@@ -1157,16 +1203,47 @@ module spc_tb;
         if (coupling_high - coupling_low < 4096)
             error("the close pair's coupling did not sweep");
         check_row(6);
+
+        // Spurs 1 and 2 only 256 phase units apart keep u nearly still, so that C grows to full size over
+        // the fill and the determinant falls through the lower half of the seed table. The coupling of
+        // 1779 is below the window's response, to give the coupling products mixed Booth digits.
+        set_descriptor(10, 0, 32'h3000_1234, 16'h0777, 1);
+        set_descriptor(10, 1, 32'h2222_2222, 16'h1000, 1, 2, 1, 1779);
+        set_descriptor(10, 2, 32'h2222_2322, 16'h1800, 1, 1, 1, 0);
+        set_descriptor(10, 3, 32'h0, 16'h0, 0);
+        write_plan(10);
+        for (int s = 0; s < 4; s++)
+            set_gain(9, s, 0.0, 0.0);
+        write_row(9);
+        use_tones(10, 200.0, 400.0, 250.0, 8);
+        write_word(CONTROL_ADDRESS, 32'h0000_0102);
+        select(10, 9);
+        sync_edge = edge_index + 3;
+        switch_at(sync_edge, 9);
+        while (edge_index < dump_edge(255 + 24)) begin
+            wait_edges(32 * 4);
+            if (edge_index > dump_edge(255))
+                check_gains(9);
+        end
+        determinant = pair_determinant(1);
+        $display("pairs: still pair determinant %0d", determinant);
+        if (determinant >= 17408)
+            error("the still pair's determinant did not fall to the lower seeds");
+        check_row(9);
     endtask
 
     // saturated output, bins and gain states
 
     task automatic test_saturation();
         longint sync_edge;
+        longint dump;
+        int     tag;
         int     saturated_bins [4];
+        int     words [5];
+        logic [31:0] states [5];
         logic [31:0] data;
 
-        edge_limit = 13000;
+        edge_limit = 18500;
         standard_plans();
         reset_both(2);
         use_tones(1, 0.0, 0.0, 0.0, 0);
@@ -1232,6 +1309,41 @@ module spc_tb;
         for (int i = 1; i <= 8; i++)
             read_word(history_address(0, (int'(model.frame_count()) - 2 * i) % 256), data);
 
+        // With tracking off, spur 0's gain of 1500 with either sign in each part lifts the saturated bins of
+        // the same sweep beyond the range of the history both ways, and spur 1's state of 2047.75 is applied
+        // as 2047. The writes reach the active row after a write-back, so that they never meet a row read.
+        write_word(CONTROL_ADDRESS, 32'h0000_0000);
+        states = '{32'h05DC_0000, 32'hFA24_0000, 32'h07FF_C000, 32'hFA24_0000, 32'h05DC_0000};
+        words = '{0, 1, 5, 0, 1};
+        for (int i = 0; i < 5; i++) begin
+            dump = next_dump(edge_index + 12);
+            present_at(even_edge(dump + 2), tag, 1, row_address(8, words[i]), states[i]);
+            wait_tag(tag);
+            if (i == 2 || i == 4)
+                wait_edges(32 * 32);
+        end
+        check_row(8);
+
+        // the same sweep beside spurs 1 and 2, whose bins saturate in their own lanes
+        for (int s = 1; s < SPURS; s++) begin
+            use_tones(1, 0.0, s == 1 ? 32767.0 : 0.0, s == 2 ? 32767.0 : 0.0, 0);
+            tone_square[s] = 1;
+            tone_step[s] = plan_words[1][2 * s] + 32'h0020_0000;
+            for (int i = 0; i < 4; i++)
+                saturated_bins[i] = 0;
+            repeat (40) begin
+                wait_edges(32);
+                if (model.last_bin_i[s] == 32767 || model.last_bin_q[s] == 32767)
+                    saturated_bins[2 * (int'(model.frame_count() - 1) % 2)]++;
+                if (model.last_bin_i[s] == -32768 || model.last_bin_q[s] == -32768)
+                    saturated_bins[2 * (int'(model.frame_count() - 1) % 2) + 1]++;
+            end
+            foreach (saturated_bins[i])
+                if (saturated_bins[i] == 0)
+                    error($sformatf("spur %0d's bins did not saturate both ways in both accumulators", s));
+        end
+        check_row(8);
+
         use_tones(1, 0.0, 0.0, 0.0, 0);
         wait_edges(12);
         read_word(SATURATED_ADDRESS, data);
@@ -1244,9 +1356,11 @@ module spc_tb;
         longint dump;
         longint target;
         int     tag;
+        int     range;
+        int     word;
         logic [31:0] data;
 
-        edge_limit = 13000;
+        edge_limit = 16000;
         standard_plans();
         reset_both(2);
         use_tones(1, 500.0, 300.0, 700.0, 8);
@@ -1337,9 +1451,33 @@ module spc_tb;
         switch_at(sync_edge, 10);
         wait_edges(200);
         check_row(10);
-        $display("holds: %0d writes and selects met a held row", held_at_accept);
+
+        // writes across a frame's hold, after a switch at an even and at an odd edge
+        for (int parity = 0; parity < 2; parity++) begin
+            range = 11 + parity;
+            select(1 + parity, range);
+            sync_edge = edge_index + 3;
+            if (sync_edge % 2 != parity)
+                sync_edge++;
+            switch_at(sync_edge, range);
+            for (int k = 0; k < 9; k++) begin
+                dump = next_dump(edge_index + 20);
+                word = 4 * random_below(SPURS) + random_below(4);
+                if (word % 4 < 2)
+                    present_at(even_edge(dump - 9 + 3 * k), tag, 1, row_address(range, word),
+                        32'(random_below(1 << 24) - (1 << 23)));
+                else
+                    present_at(even_edge(dump - 9 + 3 * k), tag, 1, row_address(range, word), random32(), 4'(random32()));
+                wait_tag(tag);
+            end
+            check_row(range);
+        end
+        $display("holds: %0d writes and selects met a held row, %0d held writes timed after a write-back at an even edge and %0d at an odd one",
+            held_at_accept, held_writes_timed[0], held_writes_timed[1]);
         if (held_at_accept < 4)
             error("the hold cases did not meet held rows");
+        if (held_writes_timed[0] == 0 || held_writes_timed[1] == 0)
+            error("held writes were not timed after write-backs at both edge parities");
     endtask
 
     // a range switch with its sync at every offset after a dump
@@ -1354,6 +1492,10 @@ module spc_tb;
 
         edge_limit = 9000;
         standard_plans();
+
+        // plan 2 pairs spurs 0 and 2 with a coupling below the clamp
+        set_descriptor(2, 0, 32'h0FD9_3C21, 16'h0F0F, 1, 2, 1, -2048);
+        set_descriptor(2, 2, 32'h4E0D_77A3, 16'hC3C3, 1, 0, 1, 0);
         reset_both(2);
         use_tones(1, 450.0, 380.0, 290.0, 10);
         stream_mode = 1;
@@ -1959,6 +2101,11 @@ module spc_tb;
         read_hold = 0;
         read_hold_value = '0;
         next_tag = 1;
+        write_release = -1;
+        write_resets = 0;
+        write_switch = 0;
+        bvalid_rise = -1;
+        core_reset_edges = 0;
         lost_write_valid = 0;
         lost_write_address = '0;
         lost_write_old = '0;
@@ -1975,6 +2122,7 @@ module spc_tb;
         valid_count = 0;
         pairs_judged = 0;
         held_at_accept = 0;
+        held_writes_timed = '{0, 0};
         replayed_writes = 0;
         settled_old = 0;
         settled_new = 0;
