@@ -5,6 +5,8 @@ module gain_capture_equivalence #(
     input  logic                clk,
     input  logic                rst_n,
     input  logic                select_write,
+    input  logic                select_request,
+    input  logic                select_slot,
     input  logic [13:0]         select_value,
     input  logic                select_waiting,
     input  logic                select_respond,
@@ -32,6 +34,8 @@ module gain_capture_equivalence #(
         .rst_n                 (rst_n),
         .scan_en               (1'b0),
         .select_write          (select_write),
+        .select_request        (select_request),
+        .select_slot           (select_slot),
         .select_value          (select_value),
         .select_refused        (),
         .select_current        (),
@@ -67,6 +71,8 @@ module gain_capture_equivalence #(
         .rst_n                 (rst_n),
         .scan_en               (1'b0),
         .select_write          (select_write),
+        .select_request        (select_request),
+        .select_slot           (select_slot),
         .select_value          (select_value),
         .select_refused        (),
         .select_current        (),
@@ -123,6 +129,7 @@ module gain_capture_equivalence #(
             assume (original_take == mutant_take);
             assume (original.select_plan == mutant.select_plan);
             assume (original.select_range == mutant.select_range);
+            assume (original.accept_ready == mutant.accept_ready);
             assume (original.status_select_error == mutant.status_select_error);
             assume (original.fetch_spur_read == mutant.fetch_spur_read);
             assume (original.spur_capture == mutant.spur_capture);
@@ -151,6 +158,7 @@ module gain_capture_equivalence #(
         assert (original_take == mutant_take);
         assert (original.select_plan == mutant.select_plan);
         assert (original.select_range == mutant.select_range);
+        assert (original.accept_ready == mutant.accept_ready);
         assert (original.status_select_error == mutant.status_select_error);
         assert (original.fetch_spur_read == mutant.fetch_spur_read);
         assert (original.spur_capture == mutant.spur_capture);
