@@ -463,11 +463,30 @@ bin rate                          one per spur every 32 cycles
 window                            256 bins, 8,192 cycles after a switch
 gain state                        Q12.16, shift k 0 to 15
 coupling limit                    0.875, determinant at least 15360/65536
-synthesized cells at SPURS = 3    95,571, of which 7,008 flops
+synthesized cells at SPURS = 3    93,503, 7,023 of them flops (0cf9566)
 die                               161.892 x 225.720 um, height 1.39 x width
 core                              159.732 x 223.560 um, 54.5% at floorplan
 macro columns                     130.8 um of the west edge, 22 um channel
 ================================  =========================================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ``SPURS`` = 3 with the latencies and outline below. Both
+latencies are measured at the ports by the bench's workload run and stay fixed
+from here on, because the band combiner and the window recursion are built
+around them. A later change to the RTL needs a reason from a report, a review
+or a failing test, given in its commit.
+
+=====================================  =====================================
+item                                   frozen value
+=====================================  =====================================
+input register to output register      4 cycles
+bin dump to synthesizer gain register  18 cycles
+die outline                            161.892 x 225.720 um, 36,542.3 um2
+core                                   159.732 x 223.560 um, 35,709.7 um2
+utilization at the floorplan           54.5% (cells and macros over core)
+=====================================  =====================================
 
 Floorplan
 ---------
