@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: all synth floorplan place cts grt route finish model \
 	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean \
 	own-checks own-checks-fails check-stages check-fanout check-vt check-clocks check-scan \
-	check-reset-netlist final-netlist
+	check-reset-netlist final-netlist formal
 
 all: place
 
@@ -169,7 +169,13 @@ early:
 	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb
 
 ci: place check-floorplan check-floorplan-fails check-flow-fails early
-	signoff run signoff/spc.toml --only lock,design,bench,mutants
+	signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants
+
+# The sign-off leaves mutants 101 and 105 undecided. These proofs show both
+# equivalent, and must reject a change that reaches the outputs.
+formal:
+	tests/formal/mutants.sh
+	tests/cases/formal_faults.sh
 
 clean:
 	rm -rf $(BUILD)
