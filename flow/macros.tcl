@@ -32,7 +32,7 @@ put_macro [lindex $contexts 1] $::column_east $::context_bottom R0
 set y $::history_bottom
 foreach inst $histories {
   put_macro $inst $::history_left $y R0
-  set y [expr {$y + $::history_height}]
+  set y [expr {$y + $::history_height + $::macro_gap}]
 }
 
 require_legal_macros
