@@ -72,3 +72,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -108,8 +108,9 @@ estimate_parasitics -placement
 report_clock_sinks
 report_corner_slacks
 
-# The kit's hold buffers are barred by the platform's size pattern, and two
-# of them replace about five plain buffers in front of an SRAM input.
+# The kit's delay cells (HB*) are barred by the platform's size pattern. They
+# are freed for hold repair, which would otherwise string plain buffers in
+# front of the SRAM inputs and the scan inputs.
 unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing_helper
 detailed_placement
