@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts grt route finish model \
+.PHONY: all synth floorplan place cts grt route finish eco signoff signoff-timing model \
 	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean
 
 all: place
@@ -58,6 +58,35 @@ finish:
 	$(ORFS) do-finish do-gds
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.odb $(BUILD)/final.odb
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.gds $(BUILD)/final.gds
+
+# The timing ECO reads the finished database and writes its own variant,
+# whose final report and GDS the flow then makes as for any other.
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(BUILD)/results/asap7/spc/$(ECO_VARIANT)
+eco:
+	test -f $(RESULTS)/6_final.odb || $(MAKE) finish
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		ECO_SOURCE=../$(VARIANT) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.odb $(BUILD)/final.odb
+	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.gds $(BUILD)/final.gds
+
+# every stage again from synthesis, then the sign-off and the project's own checks
+signoff:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) finish
+	$(MAKE) eco
+	signoff run signoff/spc.toml -j $(THREADS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+# setup and hold of the routed design in both modes, while working
+signoff-timing:
+	signoff run signoff/spc.toml -j $(THREADS) --only timing --out build/signoff_timing
 
 model:
 	model/run_model.sh

@@ -1,0 +1,96 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE)/6_final.odb $::env(ECO_SOURCE)/6_final.sdc
+source $::env(FLOW_DIR)/geometry.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/timing_report.tcl
+set_propagated_clock [all_clocks]
+
+# each signal net's pins, with the master, place and orientation of their cells
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# extracted parasitics, read once for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_0_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "before the ECO"
+report_corner_slacks
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set before [net_pins]
+
+remove_fillers
+global_route -start_incremental
+
+# Buffers are not removed, since the nets they join would keep wires that no
+# longer reach their loads.
+unset_dont_use [get_lib_cells {*/HB*}]
+repair_design_helper
+repair_timing_helper -skip_buffer_removal -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+
+set changed 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$::block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "$changed nets changed by the ECO"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed routing on a routed block can stop on a pin without an access point
+# (DRT-1231) on a net that was not touched. Every signal wire is then
+# destroyed and the block routed again along the kept guides.
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  puts "detailed route stopped: $message"
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+require_supplies
+if {![design_is_routed]} {
+  error "the ECO left nets unrouted"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "after the ECO"
+report_corner_slacks
+report_check_types -max_slew -max_capacitance -max_fanout -violators
