@@ -4,10 +4,11 @@ Runs
 Every run is ``SPURS`` = 3 with the flow in ``flow/`` unless the table says
 otherwise. Slack is setup at SS (``slow``) and hold at FF (``fast``) from the
 flow's constraints (``constraints/flow.sdc``) with ideal clocks and placement
-parasitics, 5% derates and the specification's uncertainty. Overflow is the
-global placer's final density overflow. No run has reached routing, so no DRC
-count exists yet. Area is that of cells, taps and macros as
-``report_design_area`` gives it.
+parasitics, 5% derates and the specification's uncertainty. From the clock
+tree on, clocks are propagated, and global-route rows use global-route
+parasitics. Overflow is the global placer's final density overflow, or global
+routing's in a global-route row. No run has completed detailed routing. Area
+is that of cells, taps and macros as ``report_design_area`` gives it.
 
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 run                        stage reached   WNS, ps   TNS, ps     hold,    overflow  DRC    area, um2
@@ -20,6 +21,8 @@ placed_timing              3_place         -147.5    -16,710     -13.0    0.0991
 switch_take (3a0ad4f)      3_place         -176.8    -8,464      n/a      0.0989    n/a    19,981
 switch_take (7af1fdc)      3_place         -80.7     -2,135      n/a      0.0991    n/a    19,964
 first_clock_tree           4_cts           -105.8    -4,079      -51.0    0.0991    n/a    n/a
+clock_tree_and_route       4_cts           +0.1      0.0         +9.9     0.0991    n/a    20,574
+clock_tree_and_route       5_1_grt         0.0       0.0         +10.0    0         4 *    20,591
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -32,6 +35,9 @@ Records:
   counts per ``SPURS`` and the early sign-off.
 - ``first_clock_tree.rst``: the stock tree on that placement, with its skew
   and hold buffers.
+- ``clock_tree_and_route.rst``: the SRAMs on the register tree, ``aclk``
+  delayed to ``clk``, the global-route layer adjustments and the detailed
+  route that stopped with 4 markers at the stacked SRAMs.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 - ``switch_take.rst``: the reset register, the switch take and the window
   steps, placed again after each change.
@@ -44,6 +50,9 @@ counted at the capturing clock (``-end``), and the next worst hold of that
 run was -12.8 ps. Its worst setup paths were the same as those in
 ``placed_timing.rst``, at -97.1 ps on the ``switch_pulse`` path and -59.1 ps
 on the ``armed`` path.
+
+The global-route row's DRC count (marked with an asterisk) is the detailed
+router's last count before that run was stopped.
 
 Pictures of the current placement, made by ``make images``:
 
