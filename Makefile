@@ -20,10 +20,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts grt route finish model \
+.PHONY: all synth floorplan place cts grt route finish eco signoff signoff-timing model \
 	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean \
 	own-checks own-checks-fails check-stages check-fanout check-vt check-clocks check-scan \
-	check-reset-netlist final-netlist formal
+	check-reset-netlist final-netlist formal handoff
 
 all: place
 
@@ -61,6 +61,54 @@ finish:
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.odb $(BUILD)/final.odb
 	ln -sf results/asap7/spc/$(VARIANT)/6_final.gds $(BUILD)/final.gds
 
+# The timing ECO reads the finished database and writes its own variant,
+# whose final report and GDS the flow then makes as for any other.
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(BUILD)/results/asap7/spc/$(ECO_VARIANT)
+eco:
+	test -f $(RESULTS)/6_final.odb || $(MAKE) finish
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		ECO_SOURCE=../$(VARIANT) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.odb $(BUILD)/final.odb
+	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.gds $(BUILD)/final.gds
+
+# every stage again from synthesis, then the sign-off and the project's own checks
+signoff:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) finish
+	$(MAKE) eco
+	signoff run signoff/spc.toml -j $(THREADS); status=$$?; \
+		$(MAKE) own-checks formal || status=1; \
+		$(MAKE) handoff || status=1; exit $$status
+
+# hand-off views of the final database, each corner's timing view in a
+# session of its own and from constraints without driving cells, which the
+# model would otherwise count into every arc
+HANDOFF := build/handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/spc_views.sdc
+	for corner in slow fast; do \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+			RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner HANDOFF_CORNER=$$corner \
+			FINAL_DB=$(CURDIR)/$(FINAL_DB) FINAL_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
+			VIEW_SDC=$(CURDIR)/$(HANDOFF)/spc_views.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) || exit 1; \
+	done
+	cp $(FINAL_DB:.odb=.gds) $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc flow/sample_pins.txt $(RESULTS)/scan_chains.txt $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# setup and hold of the routed design in both modes, while working
+signoff-timing:
+	signoff run signoff/spc.toml -j $(THREADS) --only timing --out build/signoff_timing
+
 model:
 	model/run_model.sh
 
@@ -87,7 +135,7 @@ check-flow-fails:
 
 # the project's own checks on the routed database, with extracted parasitics
 # when a SPEF is given for each corner
-FINAL_DB ?= $(RESULTS)/6_final.odb
+FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
 CHAINS_FILE ?= $(RESULTS)/scan_chains.txt
 SPEF_SLOW ?=
 SPEF_FAST ?=
