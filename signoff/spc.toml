@@ -4,8 +4,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/results/asap7/spc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/spc/base_eco/6_final.odb"
-gds = "build/flow/results/asap7/spc/base_eco/6_final.gds"
+odb = "build/flow/results/asap7/spc/base/6_final.odb"
+gds = "build/flow/results/asap7/spc/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +30,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and scan_out is gated by scan_en"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low bit of each response is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide, so the byte offset within a word is not decoded"

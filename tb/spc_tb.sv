@@ -596,7 +596,9 @@ module spc_tb;
         end
         if (aclk_edge && !aresetn)
             axi_reset_seen = 1;
-        judged[slot] = core_reset_seen;
+        // The output register still loads the pair of the edge at which rst_n is first seen
+        // low, which a random start leaves unknown, so outputs are judged from the edge after.
+        judged[slot] = core_reset_seen && core_reset_edges >= 2;
 
         arm_now = aclk_edge && aresetn && write_phase == 2 && write_modeled && write_access.address[15:2] == SELECT_ADDRESS[15:2]
             && s_axi_bvalid && !bvalid_after_last && s_axi_bresp == OKAY;
