@@ -74,7 +74,9 @@ eco:
 	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.odb $(BUILD)/final.odb
 	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.gds $(BUILD)/final.gds
 
-# every stage again from synthesis, then the sign-off and the project's own checks
+# Every stage again from synthesis, then the sign-off and the project's own
+# checks. The ECO stage is left out, and sign-off reads the finished database,
+# until the ECO's incremental detailed route completes.
 signoff:
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -83,7 +85,6 @@ signoff:
 	$(MAKE) grt
 	$(MAKE) route
 	$(MAKE) finish
-	$(MAKE) eco
 	signoff run signoff/spc.toml -j $(THREADS); status=$$?; \
 		$(MAKE) own-checks formal || status=1; \
 		$(MAKE) handoff || status=1; exit $$status
@@ -96,12 +97,12 @@ handoff:
 	mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/spc_views.sdc
 	for corner in slow fast; do \
-		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
 			RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner HANDOFF_CORNER=$$corner \
-			FINAL_DB=$(CURDIR)/$(FINAL_DB) FINAL_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
+			FINAL_DB=$(CURDIR)/$(FINAL_DB) FINAL_SPEF=$(CURDIR)/$(FINAL_DB:.odb=.spef) \
 			VIEW_SDC=$(CURDIR)/$(HANDOFF)/spc_views.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) || exit 1; \
 	done
-	cp $(FINAL_DB:.odb=.gds) $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(FINAL_DB:.odb=.gds) $(FINAL_DB:.odb=.spef) $(HANDOFF)/
 	cp constraints/func.sdc constraints/shift.sdc flow/sample_pins.txt $(RESULTS)/scan_chains.txt $(HANDOFF)/
 	ls -l $(HANDOFF)
 
@@ -135,7 +136,7 @@ check-flow-fails:
 
 # the project's own checks on the routed database, with extracted parasitics
 # when a SPEF is given for each corner
-FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_DB ?= $(RESULTS)/6_final.odb
 CHAINS_FILE ?= $(RESULTS)/scan_chains.txt
 SPEF_SLOW ?=
 SPEF_FAST ?=

@@ -7,8 +7,11 @@ flow's constraints (``constraints/flow.sdc``) with ideal clocks and placement
 parasitics, 5% derates and the specification's uncertainty. From the clock
 tree on, clocks are propagated, and global-route rows use global-route
 parasitics. Overflow is the global placer's final density overflow, or global
-routing's in a global-route row. No run has completed detailed routing. Area
-is that of cells, taps and macros as ``report_design_area`` gives it.
+routing's in a global-route row. In a row at 6_final, slack is the
+sign-off's own (``signoff run signoff/spc.toml``, extracted parasitics, setup
+at SS and hold at FF in ``func``) and DRC is the count of the router's
+markers. Area is that of cells, taps and macros as ``report_design_area``
+gives it.
 
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 run                        stage reached   WNS, ps   TNS, ps     hold,    overflow  DRC    area, um2
@@ -23,6 +26,14 @@ switch_take (7af1fdc)      3_place         -80.7     -2,135      n/a      0.0991
 first_clock_tree           4_cts           -105.8    -4,079      -51.0    0.0991    n/a    n/a
 clock_tree_and_route       4_cts           +0.1      0.0         +9.9     0.0991    n/a    20,574
 clock_tree_and_route       5_1_grt         0.0       0.0         +10.0    0         4 *    20,591
+early_decode (347f423)     3_place         -54.8     -564        -11.6    0.0991    n/a    20,009
+early_decode (0cf9566)     3_place         -69.5     -2,058      -12.5    0.0998    n/a    20,055
+first_signoff              4_cts           -0.1      0.0         +10.0    0.0998    n/a    n/a
+first_signoff              5_1_grt         +0.1      0.0         +10.0    0         n/a    n/a
+first_signoff              6_final         -26.1     -301.5      -1.5     0         4      20,689
+first_signoff              6_0_eco         n/a       n/a         n/a      n/a       n/a    n/a
+macro_gap (bd099d4)        3_place         -64.3     -1,901      -13.1    0.0994    n/a    20,025
+macro_gap (bd099d4)        5_1_grt         +0.2      0.0         +10.0    0         n/a    n/a
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -38,6 +49,10 @@ Records:
 - ``clock_tree_and_route.rst``: the SRAMs on the register tree, ``aclk``
   delayed to ``clk``, the global-route layer adjustments and the detailed
   route that stopped with 4 markers at the stacked SRAMs.
+- ``early_decode.rst``: the SELECT accept, the window steps and the
+  add-back's lookup index registered a cycle ahead, placed after each.
+- ``first_signoff.rst``: the first pass of 0cf9566 to GDS and the whole
+  sign-off, the ECO that failed, and the gap between stacked macros.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 - ``switch_take.rst``: the reset register, the switch take and the window
   steps, placed again after each change.

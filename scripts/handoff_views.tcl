@@ -1,5 +1,6 @@
 # One corner a session, since with both loaded the fast view takes the slow
 # corner's clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FINAL_DB)
 read_sdc $::env(VIEW_SDC)
