@@ -466,7 +466,7 @@ coupling limit                    0.875, determinant at least 15360/65536
 synthesized cells at SPURS = 3    93,503, 7,023 of them flops (0cf9566)
 die                               161.892 x 225.720 um, height 1.39 x width
 core                              159.732 x 223.560 um, 54.5% at floorplan
-macro columns                     130.8 um of the west edge, 22 um channel
+macro columns                     131.76 um of the west edge, 22 um channel
 ================================  =========================================
 
 RTL freeze
@@ -499,7 +499,10 @@ macro columns, each a spur table above a context macro. The western column is
 mirrored so that its pins face east, the second is not, and both face a shared
 channel that holds the SRAM access, arbitration and context logic. The bin
 history macros stand in a column in the centre with their pins facing west
-toward the tracker.
+toward the tracker. Macros stacked in a column stand 0.96 um apart, because
+the lowest read-data pin of a macro lies 48 nm above its bottom edge, where a
+wire to it would break the M4 spacing to an abutting macro below. The gap lies
+inside the macro halo, so it holds no row.
 
 =============================  ===========================================
 region, west to east           contents
