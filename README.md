@@ -99,7 +99,9 @@ shows that check failing on a database with planted faults, runs the early
 sign-off on the placed database, and runs `signoff` on the lock, the design
 description, the bench, coverage and the mutants. The flow stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply.
+supply. A run of `.ci/run` from a clean clone with an empty HOME took 35 minutes
+at be87a72, over the 20 minutes aimed at, because global placement of some
+97,000 cells takes about 19.
 
 Other targets: `make model` runs the reference model's own check, and
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
