@@ -101,7 +101,7 @@ description, the bench, coverage and the mutants. The flow stops on an unconstra
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply. A run of `.ci/run` from a clean clone with an empty HOME took 35 minutes
 at be87a72, over the 20 minutes aimed at, because global placement of some
-97,000 cells takes about 19.
+97,000 cells takes 17 of them.
 
 Other targets: `make model` runs the reference model's own check, and
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
