@@ -70,8 +70,10 @@ The rest stand in ``signoff/pending``:
   from the AXI request address to a context macro's write data. Hold -1.5 ps
   at FF in ``func`` (3 endpoints) and -1.9 to -5.2 ps in ``shift`` on
   ``scan_in[5]``. These are the ECO's to mend.
-- ``electrical``: 107 pins over the 320 ps slew limit at SS, up to 383 ps,
-  and the eight ``scan_out`` ports driven by their gates without a port
+- ``electrical``: 107 pins over the 320 ps slew limit at SS, up to 383 ps.
+  The worst are 88 loads of one placement repair buffer (``place12293``, a
+  BUFx10) behind a NAND2 decode, so the repair at placement left one buffer
+  to a wide net. Also the eight ``scan_out`` ports driven by their gates without a port
   buffer, since the ports are made after the flow buffers its ports.
 - ``routing``: the 4 M4 spacing markers.
 - ``rtl``: 10 outputs, 4,127 register next states and 532 macro inputs were
