@@ -72,9 +72,9 @@ The rest stand in ``signoff/pending``:
   ``scan_in[5]``. These are the ECO's to mend.
 - ``electrical``: 107 pins over the 320 ps slew limit at SS, up to 383 ps.
   The worst are 88 loads of one placement repair buffer (``place12293``, a
-  BUFx10) behind a NAND2 decode, so the repair at placement left one buffer
-  to a wide net. Also the eight ``scan_out`` ports driven by their gates without a port
-  buffer, since the ports are made after the flow buffers its ports.
+  BUFx10) behind a NAND2 decode, a wide net that the repair at placement left
+  to one buffer. The eight ``scan_out`` ports are driven by their gates with
+  no port buffer, since the ports are made after the flow buffers its ports.
 - ``routing``: the 4 M4 spacing markers.
 - ``rtl``: 10 outputs, 4,127 register next states and 532 macro inputs were
   not matched to the RTL. The check found 1,671 registers of the final
