@@ -131,6 +131,18 @@ proc gate {name input enable near} {
   return $cell
 }
 
+# The scan outputs are made after the flow buffers its ports, so each gets its
+# port buffer here, placed inside the core beside its pin.
+proc port_buffer {name input port} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  [$cell findITerm A] connect $input
+  set pin_box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {round(($::core_left + 1.0) * $::units)}]
+  $cell setLocation $x [$pin_box yMin]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
 # Drive a port from a gate output, removing the tie and buffers that drove
 # it. The port keeps its net, because the timer loses a port that is moved
 # to another net.
@@ -216,7 +228,10 @@ proc stitch_chains {chain_count aclk_chain} {
       puts $listing "$chain [$inst getName]"
     }
     set tail [gate scan_out_gate_$chain $previous $enable [lindex $flops end]]
-    redrive_port scan_out\[$chain\] [$tail findITerm Y]
+    set gated [odb::dbNet_create $::block scan_out_gated_$chain]
+    [$tail findITerm Y] connect $gated
+    set buffer [port_buffer scan_out_buffer_$chain $gated scan_out\[$chain\]]
+    redrive_port scan_out\[$chain\] [$buffer findITerm Y]
     utl::info FLW 902 "chain $chain: [llength $flops] flops"
   }
   close $listing
