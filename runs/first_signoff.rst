@@ -75,6 +75,7 @@ The rest stand in ``signoff/pending``:
   BUFx10) behind a NAND2 decode, a wide net that the repair at placement left
   to one buffer. The eight ``scan_out`` ports are driven by their gates with
   no port buffer, since the ports are made after the flow buffers its ports.
+  The scan hook now adds a BUFx4 at each (534515a), not yet routed.
 - ``routing``: the 4 M4 spacing markers.
 - ``rtl``: 10 outputs, 4,127 register next states and 532 macro inputs were
   not matched to the RTL. The check found 1,671 registers of the final

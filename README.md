@@ -73,7 +73,8 @@ Open, each with its row in `signoff/pending`:
 - Four M4 spacing markers at the stacked SRAMs. The macros now stand 0.96 um
   apart, which placed and routed globally without overflow, but that floorplan
   has not been routed in detail.
-- The `scan_out` ports have no port buffer.
+- The `scan_out` ports of the routed database have no port buffer. The scan
+  hook adds one since 534515a, which has not been routed.
 - The `rtl` check did not match 10 outputs and many register next states to
   the RTL, with clones and merged registers unpartnered. `equiv` and the
   gate-level runs pass, and the cause is not settled.
@@ -99,8 +100,8 @@ shows that check failing on a database with planted faults, runs the early
 sign-off on the placed database, and runs `signoff` on the lock, the design
 description, the bench, coverage and the mutants. The flow stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply. A run of `.ci/run` from a clean clone with an empty HOME took 35 minutes
-at be87a72, over the 20 minutes aimed at, because global placement of some
+supply. A run of `.ci/run` from a clean clone with an empty HOME took 33 minutes
+at 534515a, over the 20 minutes aimed at, because global placement of some
 97,000 cells takes 17 of them.
 
 Other targets: `make model` runs the reference model's own check, and
