@@ -102,7 +102,7 @@ description, the bench, coverage and the mutants. The flow stops on an unconstra
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply. A run of `.ci/run` from a clean clone with an empty HOME took 33 minutes
 at 534515a, over the 20 minutes aimed at, because global placement of some
-97,000 cells takes 17 of them.
+97,000 cells takes 16 of them.
 
 Other targets: `make model` runs the reference model's own check, and
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
