@@ -17,6 +17,12 @@ module spc_reciprocal (
     logic [16:0] determinant;
     logic [13:0] unused_determinant;
     logic [16:0] seed;
+    logic        low_carry;
+    logic [21:0] unused_low;
+    logic [8:0]  index_base;
+    logic [8:0]  index_next;
+    logic [16:0] seed_base;
+    logic [16:0] seed_next;
     logic [24:0] product_sum;
     logic [24:0] product_carry;
     logic [24:0] low_product;
@@ -74,10 +80,24 @@ module spc_reciprocal (
     // det and its seed
     assign {determinant, unused_determinant} = determinant_sum + determinant_carry;
 
-    spc_reciprocal_seed u_seed (
-        .index (determinant[16:8]),
-        .seed  (seed)
+    // The seed is looked up for both carries into the index bits while the low
+    // 22 bits resolve, and the carry then selects one. A lookup behind the full
+    // add missed the period at placement.
+    assign {low_carry, unused_low} = {1'b0, determinant_sum[21:0]} + {1'b0, determinant_carry[21:0]};
+    assign index_base = determinant_sum[30:22] + determinant_carry[30:22];
+    assign index_next = determinant_sum[30:22] + determinant_carry[30:22] + 9'd1;
+
+    spc_reciprocal_seed u_seed_base (
+        .index (index_base),
+        .seed  (seed_base)
     );
+
+    spc_reciprocal_seed u_seed_next (
+        .index (index_next),
+        .seed  (seed_next)
+    );
+
+    assign seed = low_carry ? seed_next : seed_base;
 
     always_ff @(posedge seed_clock) begin
         determinant_1 <= determinant;
