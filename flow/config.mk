@@ -64,7 +64,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Repair aims past zero by the margins that the first routed design lost
+# against its global-route estimate: 26 ps of setup at SS, 12 ps of hold at FF
+# in func and 15 ps in shift, and 20% of slew (runs/first_signoff.rst).
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # routing
