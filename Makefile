@@ -76,7 +76,8 @@ eco:
 
 # Every stage again from synthesis, then the sign-off and the project's own
 # checks. The ECO stage is left out, and sign-off reads the finished database,
-# until the ECO's incremental detailed route completes.
+# because the detailed router re-routes every net of a database read from
+# disk, and in the ECO it held 38 GB at a fifth of its first pass.
 signoff:
 	$(MAKE) synth
 	$(MAKE) floorplan

@@ -35,6 +35,10 @@ puts "before the ECO"
 report_corner_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set before [net_pins]
+set placed [dict create]
+foreach inst [$::block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 
 remove_fillers
 global_route -start_incremental
@@ -44,7 +48,26 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB*}]
 repair_design_helper
 repair_timing_helper -skip_buffer_removal -skip_gate_cloning
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized. Left free, untouched cells moved by up to 3.1 um, and the
+# detailed route then counted over a million markers against the old wires.
+set locked {}
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "[llength $locked] cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set changed 0
