@@ -19,11 +19,6 @@ module spc_channelizer_lane (
 
     logic [17:0] cos_digits [2];
     logic [17:0] sin_digits [2];
-    logic [28:0] row_sum [4];
-    logic [28:0] row_carry [4];
-    logic [17:0] accumulator_low [4];
-    logic [17:0] accumulator_high [4];
-    logic        accumulator_carry [4];
     logic [15:0] rounded [4];
     logic        gated_clk;
 
@@ -52,14 +47,31 @@ module spc_channelizer_lane (
         end
     end
 
-    // C2 mixing products in two rows: even I, even Q, odd I, odd Q
+    // C2 to C4 for each product: even I, even Q, odd I, odd Q. Each product keeps its
+    // registers in its own generate block rather than in arrays, which synthesis maps as
+    // memories and renames when it drops their constant bits.
     for (genvar product = 0; product < 4; product++) begin : g_product
         logic [31:0] windowed;
         logic [17:0] digits0;
         logic [17:0] digits1;
         logic [28:0] sum;
         logic [28:0] carry;
+        logic [28:0] row_sum;
+        logic [28:0] row_carry;
+        logic        restart;
+        logic [35:0] base;
+        logic        base_carry;
+        logic [35:0] partial_sum;
+        logic [35:0] partial_carry;
+        logic [17:0] next_low;
+        logic        next_carry;
+        logic [17:0] next_high;
+        logic [17:0] accumulator_low;
+        logic [17:0] accumulator_high;
+        logic        accumulator_carry;
+        logic [17:0] total_high;
 
+        // C2 mixing product in two rows
         assign windowed = product < 2 ? windowed_even : windowed_odd;
         assign digits0 = product % 2 == 0 ? cos_digits[0] : sin_digits[0];
         assign digits1 = product % 2 == 0 ? cos_digits[1] : sin_digits[1];
@@ -74,32 +86,20 @@ module spc_channelizer_lane (
         );
 
         always_ff @(posedge clk) begin
-            row_sum[product] <= sum;
-            row_carry[product] <= carry;
+            row_sum <= sum;
+            row_carry <= carry;
         end
-    end
 
-    // C3 accumulators. The carry out of the low half reaches the high half a cycle later,
-    // so that no add spans all 36 bits. A bin is complete once that carry is added in C4.
-    for (genvar product = 0; product < 4; product++) begin : g_accumulator
-        logic        restart;
-        logic [35:0] base;
-        logic        base_carry;
-        logic [35:0] partial_sum;
-        logic [35:0] partial_carry;
-        logic [17:0] next_low;
-        logic        next_carry;
-        logic [17:0] next_high;
-        logic [17:0] total_high;
-
+        // C3 accumulator. The carry out of the low half reaches the high half a cycle later,
+        // so that no add spans all 36 bits. A bin is complete once that carry is added in C4.
         assign restart = product < 2 ? restart_even : restart_odd;
-        assign base = restart ? OFFSET : {accumulator_high[product], accumulator_low[product]};
-        assign base_carry = ~restart & accumulator_carry[product];
+        assign base = restart ? OFFSET : {accumulator_high, accumulator_low};
+        assign base_carry = ~restart & accumulator_carry;
 
         spc_carry_save_adder #(.WIDTH(36)) u_adder (
             .first  (base),
-            .second ({7'd0, row_sum[product]}),
-            .third  ({7'd0, row_carry[product]}),
+            .second ({7'd0, row_sum}),
+            .third  ({7'd0, row_carry}),
             .sum    (partial_sum),
             .carry  (partial_carry)
         );
@@ -108,16 +108,16 @@ module spc_channelizer_lane (
         assign next_high = partial_sum[35:18] + partial_carry[35:18] + {17'd0, base_carry};
 
         always_ff @(posedge clk) begin
-            accumulator_low[product] <= next_low;
-            accumulator_carry[product] <= next_carry;
-            accumulator_high[product] <= next_high;
+            accumulator_low <= next_low;
+            accumulator_carry <= next_carry;
+            accumulator_high <= next_high;
         end
 
         // C4 rounded bin
-        assign total_high = accumulator_high[product] + {17'd0, accumulator_carry[product]};
+        assign total_high = accumulator_high + {17'd0, accumulator_carry};
 
         spc_bin_saturate u_saturate (
-            .accumulator ({total_high, accumulator_low[product][17:16]}),
+            .accumulator ({total_high, accumulator_low[17:16]}),
             .bin         (rounded[product])
         );
     end
