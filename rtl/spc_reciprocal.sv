@@ -30,6 +30,9 @@ module spc_reciprocal (
     logic [46:0] step_sum;
     logic [46:0] step_carry;
     logic [16:0] step_result;
+    logic        step_low_carry;
+    logic [16:0] result_base;
+    logic [16:0] result_next;
     logic [29:0] unused_step;
 
     logic [16:0] determinant_1;
@@ -156,8 +159,13 @@ module spc_reciprocal (
         step_carry_4 <= step_carry;
     end
 
-    // round(y0 r, 30), exactly one for a single spur
-    assign {step_result, unused_step} = step_sum_4 + step_carry_4;
+    // round(y0 r, 30), exactly one for a single spur. The result bits are added for
+    // both carries out of the low 30 bits, and that carry then selects one. The full
+    // add missed the period at placement, with the cloned result registers spread out.
+    assign {step_low_carry, unused_step} = {1'b0, step_sum_4[29:0]} + {1'b0, step_carry_4[29:0]};
+    assign result_base = step_sum_4[46:30] + step_carry_4[46:30];
+    assign result_next = step_sum_4[46:30] + step_carry_4[46:30] + 17'd1;
+    assign step_result = step_low_carry ? result_next : result_base;
 
     always_ff @(posedge result_clock) begin
         reciprocal <= single ? 17'd16384 : step_result;
