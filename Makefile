@@ -87,7 +87,8 @@ signoff:
 	$(MAKE) route
 	$(MAKE) finish
 	signoff run signoff/spc.toml -j $(THREADS); status=$$?; \
-		$(MAKE) own-checks formal || status=1; \
+		$(MAKE) own-checks SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef || status=1; \
+		$(MAKE) formal || status=1; \
 		$(MAKE) handoff || status=1; exit $$status
 
 # hand-off views of the final database, each corner's timing view in a

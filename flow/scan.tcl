@@ -131,7 +131,7 @@ proc gate {name input enable near} {
   return $cell
 }
 
-# The scan outputs are made after the flow buffers its ports, so each gets its
+# The scan ports are wired after the flow buffers its ports, so each gets its
 # port buffer here, placed inside the core beside its pin.
 proc port_buffer {name input port} {
   set cell [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
@@ -215,7 +215,10 @@ proc stitch_chains {chain_count aclk_chain} {
   set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
-    set head [gate scan_in_gate_$chain [port_net scan_in\[$chain\]] $enable [lindex $flops 0]]
+    set input [port_buffer scan_in_buffer_$chain [port_net scan_in\[$chain\]] scan_in\[$chain\]]
+    set buffered [odb::dbNet_create $::block scan_in_buffered_$chain]
+    [$input findITerm Y] connect $buffered
+    set head [gate scan_in_gate_$chain $buffered $enable [lindex $flops 0]]
     set previous [odb::dbNet_create $::block scan_in_gated_$chain]
     [$head findITerm Y] connect $previous
     foreach inst $flops {
