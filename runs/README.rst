@@ -34,6 +34,14 @@ first_signoff              6_final         -26.1     -301.5      -1.5     0     
 first_signoff              6_0_eco         n/a       n/a         n/a      n/a       n/a    n/a
 macro_gap (bd099d4)        3_place         -64.3     -1,901      -13.1    0.0994    n/a    20,025
 macro_gap (bd099d4)        5_1_grt         +0.2      0.0         +10.0    0         n/a    n/a
+seed_select (14018bd)      3_place         -14.7     -212.1      -12.9    0.0991    n/a    20,167
+second_pass (14018bd)      4_cts           +28.6     0.0         +9.0     0.0991    n/a    n/a
+second_pass (14018bd)      5_1_grt         +22.0     0.0         +19.9    0         n/a    n/a
+seed_select (ea8ec21)      3_place         -56.9     -1,449      -12.7    0.0990    n/a    20,165
+second_pass (ea8ec21)      4_cts           +25.0     0.0         -11.1    0.0990    n/a    n/a
+second_pass (ea8ec21)      5_1_grt         +17.5     0.0         +19.3    0         n/a    n/a
+second_pass (ea8ec21)      6_final         +0.04     0.0         +14.0    0         0      21,189
+seed_select (985ede0)      3_place         -87.9     -2,500      -12.7    0.0986    n/a    20,136
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -53,6 +61,11 @@ Records:
   add-back's lookup index registered a cycle ahead, placed after each.
 - ``first_signoff.rst``: the first pass of 0cf9566 to GDS and the whole
   sign-off, the ECO that failed, and the gap between stacked macros.
+- ``second_pass.rst``: ``make signoff`` from a clean clone of ea8ec21, with
+  the repair margins, the routed gap between stacked macros, the channelizer
+  registers kept per product and the ECO stage tried on its result.
+- ``seed_select.rst``: the reciprocal's seed and result selected by a carry,
+  and how far placed timing moves between placements of equal logic.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 - ``switch_take.rst``: the reset register, the switch take and the window
   steps, placed again after each change.
