@@ -48,7 +48,7 @@ in `runs/signoff.csv`.
 | fanout with clones | 16 loads through buffers | fail, one register with 17; 1,984 clones keep scan and reset | `make own-checks`, ea8ec21 |
 | SLVT share | at most 32% | 5.4% | `make own-checks`, ea8ec21 |
 | scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, ea8ec21 |
-| utilization | 54% at the floorplan | 54.5% at the floorplan, 59.3% routed | `make own-checks`, ea8ec21 |
+| utilization | 54% at the floorplan | 54.1% at the floorplan (f633a34, CI), 59.3% routed (ea8ec21) | `make ci`, `make own-checks` |
 | outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.39) | `flow/config.mk`, 5ddd2df |
 | placed cells | about 50,000 | 101,773 routed (`signoff` placement, without taps and fill) | `signoff`, ea8ec21, `runs/size_choice.rst` |
 
