@@ -76,8 +76,8 @@ eco:
 
 # Every stage again from synthesis, then the sign-off and the project's own
 # checks. The ECO stage is left out, and sign-off reads the finished database,
-# because the detailed router re-routes every net of a database read from
-# disk, and in the ECO it held 38 GB at a fifth of its first pass.
+# because the ECO routes the whole block again and lost 43 ps of setup on the
+# new wires of the second pass (runs/second_pass.rst).
 signoff:
 	$(MAKE) synth
 	$(MAKE) floorplan

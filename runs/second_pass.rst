@@ -115,11 +115,36 @@ slew misses                    107          n/a      0
 cell and macro area, um2       20,689       n/a      21,189
 =============================  ===========  =======  =======
 
+ECO stage
+---------
+
+The ECO of the first pass moved untouched cells in legalization and then met
+their old wires. Cells that the repair leaves alone are now locked while the
+new and resized cells are legalized: on the first pass's database 183 cells
+moved instead of 97,144. The detailed router still re-routes every net of a
+database read from disk, and with the old wires kept it held 38 GB at a fifth
+of its first pass, so ``flow/eco.tcl`` now destroys every signal wire after
+the repair and routes again along the guides.
+
+It ran with ``make eco`` on this pass's finished database, outside
+``make signoff``. With the repair margins it added 16 slew buffers and 231
+hold buffers, changed 553 nets, and its detailed route took 52 minutes with
+a 35 GB peak and ended with no marker. The route along new wires then lost
+setup on one endpoint, in the flow's own extracted report::
+
+    after the ECO
+    corner slow setup WNS   -43.2 TNS     -43.2  hold WNS    35.7 TNS       0.0 ps
+    corner fast setup WNS   207.6 TNS       0.0  hold WNS    17.1 TNS       0.0 ps
+
+against +0.0 ps of setup and +4.3 ps of hold at FF before it. Sign-off was not
+run on the ECO's database. The stage stays out of ``make signoff``. A second
+round of setup repair on the re-routed wires, or an ECO that keeps the
+untouched wires, is still to be found.
+
 Unchecked
 ---------
 
-The ECO stage is left out of ``make signoff``. Its detailed route on a
-database read from disk re-routes every net, so ``flow/eco.tcl`` now
-destroys every signal wire after the repair and routes again along the
-guides. It was tried on this pass's finished database outside ``make
-signoff`` (see below).
+The reciprocal's result select (985ede0) and the port buffers on ``scan_in``
+(83bf768) came after this pass. The first was placed (``seed_select.rst``),
+the second passed the floorplan check in CI at f633a34, and neither has been
+routed.

@@ -83,8 +83,10 @@ Open, each with its row in `signoff/pending`:
 - Placed WNS at SS moves between -14.7 and -87.9 ps across placements of equal
   logic, so the -45 ps goal is not met reliably (`runs/seed_select.rst`). The
   repair after the tree reaches positive slack on each.
-- The ECO stage (`make eco`) is left out of `make signoff`, because its
-  detailed route re-routes the whole block (`runs/second_pass.rst`).
+- The ECO stage (`make eco`) is left out of `make signoff`. It now routes
+  the whole block again along the kept guides, which on this pass's database
+  ended with no marker but lost 43.2 ps of setup on one endpoint
+  (`runs/second_pass.rst`).
 - The placed count is about twice the plan's estimate of 50,000, and no value
   of `SPURS` comes near it (`runs/size_choice.rst`).
 - The reciprocal's result select (985ede0) and the scan input buffers
