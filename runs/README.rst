@@ -10,8 +10,8 @@ parasitics. Overflow is the global placer's final density overflow, or global
 routing's in a global-route row. In a row at 6_final, slack is the
 sign-off's own (``signoff run signoff/spc.toml``, extracted parasitics, setup
 at SS and hold at FF in ``func``) and DRC is the count of the router's
-markers. A 6_0_eco row gives the ECO's own report, with parasitics that it
-extracted itself. Area is that of cells, taps and macros as ``report_design_area``
+markers. A 6_0_eco row gives the sign-off's slack check alone on the ECO's
+database. Area is that of cells, taps and macros as ``report_design_area``
 gives it.
 
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
@@ -42,7 +42,7 @@ seed_select (ea8ec21)      3_place         -56.9     -1,449      -12.7    0.0990
 second_pass (ea8ec21)      4_cts           +25.0     0.0         -11.1    0.0990    n/a    n/a
 second_pass (ea8ec21)      5_1_grt         +17.5     0.0         +19.3    0         n/a    n/a
 second_pass (ea8ec21)      6_final         +0.04     0.0         +14.0    0         0      21,189
-second_pass (ea8ec21)      6_0_eco         -43.2     -43.2       +17.1    n/a       0      21,214
+second_pass (ea8ec21)      6_0_eco         +19.3     0.0         +17.1    n/a       0      21,214
 seed_select (985ede0)      3_place         -87.9     -2,500      -12.7    0.0986    n/a    20,136
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 

@@ -129,17 +129,25 @@ the repair and routes again along the guides.
 It ran with ``make eco`` on this pass's finished database, outside
 ``make signoff``. With the repair margins it added 16 slew buffers and 231
 hold buffers, changed 553 nets, and its detailed route took 52 minutes with
-a 35 GB peak and ended with no marker. The route along new wires then lost
-setup on one endpoint, in the flow's own extracted report::
+a 35 GB peak and ended with no marker. The flow's own report afterwards
+showed one miss::
 
     after the ECO
     corner slow setup WNS   -43.2 TNS     -43.2  hold WNS    35.7 TNS       0.0 ps
     corner fast setup WNS   207.6 TNS       0.0  hold WNS    17.1 TNS       0.0 ps
 
-against +0.0 ps of setup and +4.3 ps of hold at FF before it. Sign-off was not
-run on the ECO's database. The stage stays out of ``make signoff``. A second
-round of setup repair on the re-routed wires, or an ECO that keeps the
-untouched wires, is still to be found.
+That endpoint is ``scan_out[7]``, reached from ``scan_en``, a path that only
+the flow's constraints time, since they leave the enable free. Sign-off holds
+``scan_en`` constant in both modes. Its slack check alone on the ECO's
+database (``signoff run --only slack``) passed all 36 items. Setup rose from
++0.04 to +19.3 ps and hold from +14.0 to +17.1 ps::
+
+    PASS  slack        36 of 36 items passed, 304 s
+    figures: period_ns=0.889 setup_slack_ns=0.019325 hold_slack_ns=0.017146
+
+The other checks were not run on the ECO's database, so the stage stays out
+of ``make signoff`` for this pass. Taking it in adds about an hour to
+``make signoff``.
 
 Unchecked
 ---------

@@ -84,9 +84,10 @@ Open, each with its row in `signoff/pending`:
   logic, so the -45 ps goal is not met reliably (`runs/seed_select.rst`). The
   repair after the tree reaches positive slack on each.
 - The ECO stage (`make eco`) is left out of `make signoff`. It now routes
-  the whole block again along the kept guides, which on this pass's database
-  ended with no marker but lost 43.2 ps of setup on one endpoint
-  (`runs/second_pass.rst`).
+  the whole block again along the kept guides. On this pass's database it
+  ended with no marker, and sign-off's slack check alone read +19.3 ps of
+  setup and +17.1 ps of hold on its result; the other checks were not run
+  there (`runs/second_pass.rst`).
 - The placed count is about twice the plan's estimate of 50,000, and no value
   of `SPURS` comes near it (`runs/size_choice.rst`).
 - The reciprocal's result select (985ede0) and the scan input buffers
