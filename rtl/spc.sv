@@ -37,7 +37,7 @@ module spc #(
 );
 
     // plan control
-    logic                  armed_next;
+    logic                  take_armed;
     logic [SPURS*64-1:0]   pending_descriptor;
     logic [SPURS*24-1:0]   pending_gain;
     logic                  switch_take;
@@ -78,6 +78,7 @@ module spc #(
 
     // core reset
     logic                  core_reset_n;
+    logic                  take_reset_n;
 
     // scan chains are stitched in the flow, so the outputs stand tied low here
     assign scan_out = '0;
@@ -87,6 +88,13 @@ module spc #(
     // ready signals take the port directly, so no transfer is accepted in reset.
     always_ff @(posedge clk) begin
         core_reset_n <= rst_n;
+    end
+
+    // The switch take crosses the die and has its own reset register, apart from the core
+    // reset's tree. It stays low one cycle longer than core_reset_n, a cycle in which nothing
+    // can be armed yet, so the take is unchanged and synthesis does not merge the two.
+    always_ff @(posedge clk) begin
+        take_reset_n <= rst_n & core_reset_n;
     end
 
     spc_sample_path #(.SPURS(SPURS)) u_sample_path (
@@ -99,7 +107,7 @@ module spc #(
         .smp_o_valid        (smp_o_valid),
         .smp_o_sync         (smp_o_sync),
         .smp_o_data         (smp_o_data),
-        .armed_next         (armed_next),
+        .take_armed         (take_armed),
         .pending_descriptor (pending_descriptor),
         .pending_gain       (pending_gain),
         .switch_take        (switch_take),
@@ -158,6 +166,7 @@ module spc #(
     spc_control #(.SPURS(SPURS)) u_control (
         .clk                (clk),
         .rst_n              (core_reset_n),
+        .take_reset_n       (take_reset_n),
         .port_reset_n       (rst_n),
         .aclk               (aclk),
         .aresetn            (aresetn),
@@ -179,7 +188,7 @@ module spc #(
         .s_axi_rresp        (s_axi_rresp),
         .s_axi_rvalid       (s_axi_rvalid),
         .s_axi_rready       (s_axi_rready),
-        .armed_next         (armed_next),
+        .take_armed         (take_armed),
         .pending_descriptor (pending_descriptor),
         .pending_gain       (pending_gain),
         .switch_take        (switch_take),

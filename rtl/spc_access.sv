@@ -19,10 +19,12 @@ module spc_access #(
     output logic                select_write,
     output logic                select_request,
     output logic                select_slot,
+    output logic                select_open,
     output logic [13:0]         select_value,
     input  logic                select_refused,
     output logic                select_waiting,
     output logic                select_respond,
+    output logic                select_ready,
     output logic                select_error_clear,
     input  logic [13:0]         select_current,
     input  logic                fetch_ready,
@@ -164,11 +166,13 @@ module spc_access #(
 
     assign select_write = execute && is_select;
     assign select_request = is_select;
-    assign select_slot = state == EXECUTE && !axi_reset && rst_n && !switch_take;
+    assign select_open = state == EXECUTE && !axi_reset && !switch_take;
+    assign select_slot = select_open && rst_n;
     assign select_value[7:0] = request_strobe[0] ? request_data[7:0] : select_current[7:0];
     assign select_value[13:8] = request_strobe[1] ? request_data[13:8] : select_current[13:8];
     assign select_waiting = state == SELECT;
-    assign select_respond = state == SELECT && rst_n && fetch_ready && aclk_first;
+    assign select_ready = state == SELECT && fetch_ready && aclk_first;
+    assign select_respond = select_ready && rst_n;
     assign select_error_clear = register_write && register_index == 3'd3 && request_strobe[0] && request_data[2];
 
     // control register

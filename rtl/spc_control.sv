@@ -3,6 +3,7 @@ module spc_control #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                take_reset_n,
     input  logic                port_reset_n,
     input  logic                aclk,
     input  logic                aresetn,
@@ -26,7 +27,7 @@ module spc_control #(
     output logic                s_axi_rvalid,
     input  logic                s_axi_rready,
 
-    output logic                armed_next,
+    output logic                take_armed,
     output logic [SPURS*64-1:0] pending_descriptor,
     output logic [SPURS*24-1:0] pending_gain,
     input  logic                switch_take,
@@ -68,11 +69,13 @@ module spc_control #(
     logic                select_write;
     logic                select_request;
     logic                select_slot;
+    logic                select_open;
     logic [13:0]         select_value;
     logic                select_refused;
     logic [13:0]         select_current;
     logic                select_waiting;
     logic                select_respond;
+    logic                select_ready;
     logic                select_error_clear;
     logic                fetch_ready;
     logic                status_pending;
@@ -143,10 +146,12 @@ module spc_control #(
         .select_write          (select_write),
         .select_request        (select_request),
         .select_slot           (select_slot),
+        .select_open           (select_open),
         .select_value          (select_value),
         .select_refused        (select_refused),
         .select_waiting        (select_waiting),
         .select_respond        (select_respond),
+        .select_ready          (select_ready),
         .select_error_clear    (select_error_clear),
         .select_current        (select_current),
         .fetch_ready           (fetch_ready),
@@ -191,15 +196,18 @@ module spc_control #(
     spc_plan_control #(.SPURS(SPURS)) u_plan_control (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .take_reset_n          (take_reset_n),
         .scan_en               (scan_en),
         .select_write          (select_write),
         .select_request        (select_request),
         .select_slot           (select_slot),
+        .select_open           (select_open),
         .select_value          (select_value),
         .select_refused        (select_refused),
         .select_current        (select_current),
         .select_waiting        (select_waiting),
         .select_respond        (select_respond),
+        .select_ready          (select_ready),
         .select_error_clear    (select_error_clear),
         .fetch_ready           (fetch_ready),
         .status_pending        (status_pending),
@@ -217,7 +225,8 @@ module spc_control #(
         .row_hold_row          (row_hold_row),
         .switch_take           (switch_take),
         .armed                 (armed),
-        .armed_next            (armed_next),
+        .armed_next            (),
+        .take_armed            (take_armed),
         .pending_descriptor    (pending_descriptor),
         .pending_gain          (pending_gain),
         .switch_pulse          (switch_pulse),

@@ -3,16 +3,19 @@ module spc_plan_control #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                take_reset_n,
     input  logic                scan_en,
 
     input  logic                select_write,
     input  logic                select_request,
     input  logic                select_slot,
+    input  logic                select_open,
     input  logic [13:0]         select_value,
     output logic                select_refused,
     output logic [13:0]         select_current,
     input  logic                select_waiting,
     input  logic                select_respond,
+    input  logic                select_ready,
     input  logic                select_error_clear,
     output logic                fetch_ready,
     output logic                status_pending,
@@ -33,6 +36,7 @@ module spc_plan_control #(
     input  logic                switch_take,
     output logic                armed,
     output logic                armed_next,
+    output logic                take_armed,
     output logic [SPURS*64-1:0] pending_descriptor,
     output logic [SPURS*24-1:0] pending_gain,
     output logic                switch_pulse,
@@ -180,9 +184,15 @@ module spc_plan_control #(
         end
     end
 
-    // The next armed state also goes to the sample path, which registers the take with its
-    // input pair beside the lanes instead of reaching for armed across the die.
     assign armed_next = rst_n && !accept && !switch_take && (arm || armed);
+
+    // The next armed state also goes to the sample path, which registers the take with its
+    // input pair beside the lanes instead of reaching for armed across the die. That copy is
+    // formed without the core reset, whose tree leaves too little of the cycle for the wire
+    // east, and is cleared by take_reset_n instead. Wherever take_reset_n is high the core
+    // reset is high too, so the select and respond terms need no reset of their own there.
+    assign take_armed = take_reset_n && !(select_open && accept_ready) && !switch_take
+        && (fetch_ready && (select_ready || !select_waiting) || armed);
 
     // arming and switch
     always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@ module spc_sample_path #(
     output logic                smp_o_valid,
     output logic                smp_o_sync,
     output logic [31:0]         smp_o_data,
-    input  logic                armed_next,
+    input  logic                take_armed,
     input  logic [SPURS*64-1:0] pending_descriptor,
     input  logic [SPURS*24-1:0] pending_gain,
     output logic                switch_take,
@@ -63,7 +63,7 @@ module spc_sample_path #(
     // low lands only in registers that the core reset clears at the next edge, and from
     // then on the cleared armed state holds it low.
     always_ff @(posedge clk) begin
-        input_take <= smp_i_valid & smp_i_sync & armed_next;
+        input_take <= smp_i_valid & smp_i_sync & take_armed;
     end
 
     always_ff @(posedge clk) begin
