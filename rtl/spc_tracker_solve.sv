@@ -25,8 +25,11 @@ module spc_tracker_solve #(
     localparam int STAGES = 9;
     localparam int INFO = PAIRS + 7;
 
-    // 2^30 + 2^13 - 1 less the squares has det in bits 30:14
+    // 2^30 + 2^13 - 1 less the squares has det in bits 30:14. Each of the sixteen booth
+    // rows carries 2^16 at its own weight, 2 x 0x5555_0000 in all, which the constant row
+    // takes back modulo 2^31.
     localparam logic [30:0] DETERMINANT_OFFSET = 31'h4000_1FFF;
+    localparam logic [30:0] DETERMINANT_CONSTANT = DETERMINANT_OFFSET - 31'h2AAA_0000;
 
     // slot info: slot, partner, conjugate, update, enable, pair
     logic [SPURS*INFO-1:0] slot_entries;
@@ -48,6 +51,16 @@ module spc_tracker_solve #(
     logic                  moved_clock;
 
     logic [31:0]           slot_coupling;
+    logic [15:0]           next_one;
+    logic [15:0]           next_two;
+    logic [15:0]           next_negative;
+    logic [15:0]           slot_one;
+    logic [15:0]           slot_two;
+    logic [15:0]           slot_negative;
+    logic [16*31-1:0]      determinant_rows;
+    logic [1:0]            determinant_last_negative;
+    logic [1:0]            determinant_negative_count;
+    logic [30:0]           determinant_negative_row;
     logic [31:0]           numerator_coupling_3;
     logic [47:0]           own_sum_3;
     logic [47:0]           other_sum_3;
@@ -224,24 +237,44 @@ module spc_tracker_solve #(
         end
     end
 
-    always_ff @(posedge entry_clock) begin
-        slot_coupling <= next_coupling;
+    // The determinant's multiplier digits are encoded in the entry stage, whose select
+    // alone would leave it under the stage floor. Every digit is negated, so the squares
+    // of cf come out negative and det comes out of the add.
+    for (genvar term = 0; term < 2; term++) begin : g_determinant_digits
+        spc_booth_encoder #(.WIDTH(16), .NEGATE(1'b1)) u_encoder (
+            .value    (next_coupling[term*16 +: 16]),
+            .one      (next_one[term*8 +: 8]),
+            .two      (next_two[term*8 +: 8]),
+            .negative (next_negative[term*8 +: 8])
+        );
     end
 
-    // determinant, the squares of cf taken negatively so that det comes out of the add
-    spc_multiply_add #(
-        .TERMS              (2),
-        .MULTIPLICAND_WIDTH (16),
-        .MULTIPLIER_WIDTH   (16),
-        .WIDTH              (31),
-        .OFFSET             (DETERMINANT_OFFSET)
-    ) u_determinant (
-        .multiplicand (slot_coupling),
-        .multiplier   (slot_coupling),
-        .negate       (2'b11),
-        .addend       (31'd0),
-        .sum          (determinant_sum),
-        .carry        (determinant_carry)
+    always_ff @(posedge entry_clock) begin
+        slot_coupling <= next_coupling;
+        slot_one <= next_one;
+        slot_two <= next_two;
+        slot_negative <= next_negative;
+    end
+
+    // determinant
+    for (genvar term = 0; term < 2; term++) begin : g_determinant_rows
+        spc_booth_rows #(.WIDTH(16), .DIGITS(8), .ROW_WIDTH(31)) u_rows (
+            .multiplicand  (slot_coupling[term*16 +: 16]),
+            .one           (slot_one[term*8 +: 8]),
+            .two           (slot_two[term*8 +: 8]),
+            .negative      (slot_negative[term*8 +: 8]),
+            .rows          (determinant_rows[term*8*31 +: 8*31]),
+            .last_negative (determinant_last_negative[term])
+        );
+    end
+
+    assign determinant_negative_count = 2'(determinant_last_negative[0]) + 2'(determinant_last_negative[1]);
+    assign determinant_negative_row = 31'(determinant_negative_count) << 14;
+
+    spc_compressor #(.ROWS(19), .WIDTH(31)) u_determinant (
+        .rows  ({31'd0, determinant_negative_row, DETERMINANT_CONSTANT, determinant_rows}),
+        .sum   (determinant_sum),
+        .carry (determinant_carry)
     );
 
     always_ff @(posedge determinant_clock) begin
