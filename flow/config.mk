@@ -75,6 +75,9 @@ export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
+# Repair clones no gates, since a gate's clone is one more load on registers that
+# the cloning hook has already brought down to 16.
+export SKIP_GATE_CLONING = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2
