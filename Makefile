@@ -74,10 +74,8 @@ eco:
 	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.odb $(BUILD)/final.odb
 	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.gds $(BUILD)/final.gds
 
-# Every stage again from synthesis, then the sign-off and the project's own
-# checks. The ECO stage is left out, and sign-off reads the finished database,
-# because the ECO routes the whole block again, which adds about an hour, and
-# only its slack has been signed off (runs/second_pass.rst).
+# Every stage again from synthesis and the ECO, then the sign-off and the
+# project's own checks, all on the ECO's database.
 signoff:
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -86,8 +84,9 @@ signoff:
 	$(MAKE) grt
 	$(MAKE) route
 	$(MAKE) finish
+	$(MAKE) eco
 	signoff run signoff/spc.toml -j $(THREADS); status=$$?; \
-		$(MAKE) own-checks SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef || status=1; \
+		$(MAKE) own-checks SPEF_SLOW=$(ECO_RESULTS)/6_final.spef SPEF_FAST=$(ECO_RESULTS)/6_final.spef || status=1; \
 		$(MAKE) formal || status=1; \
 		$(MAKE) handoff || status=1; exit $$status
 
@@ -138,7 +137,7 @@ check-flow-fails:
 
 # the project's own checks on the routed database, with extracted parasitics
 # when a SPEF is given for each corner
-FINAL_DB ?= $(RESULTS)/6_final.odb
+FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
 CHAINS_FILE ?= $(RESULTS)/scan_chains.txt
 SPEF_SLOW ?=
 SPEF_FAST ?=
@@ -219,10 +218,15 @@ images:
 early:
 	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb
 
-ci: place check-floorplan check-floorplan-fails check-flow-fails early
-	signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants
+# The bench, coverage and mutants need no layout, so they run beside the flow.
+ci:
+	mkdir -p build
+	signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_rtl \
+		> build/signoff_rtl.log 2>&1 & checks=$$!; \
+		$(MAKE) place check-floorplan check-floorplan-fails check-flow-fails early; status=$$?; \
+		wait $$checks || status=1; cat build/signoff_rtl.log; exit $$status
 
-# The sign-off leaves mutants 101 and 105 undecided. These proofs show both
+# The sign-off leaves mutants 102 and 106 undecided. These proofs show both
 # equivalent, and must reject a change that reaches the outputs.
 formal:
 	tests/formal/mutants.sh

@@ -4,8 +4,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/results/asap7/spc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/spc/base/6_final.odb"
-gds = "build/flow/results/asap7/spc/base/6_final.gds"
+odb = "build/flow/results/asap7/spc/base_eco/6_final.odb"
+gds = "build/flow/results/asap7/spc/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"
