@@ -1,0 +1,361 @@
+Spur canceller integration notes
+================================
+
+``spc`` is the spur canceller of one band of the acquisition ASIC, which
+carries four copies of it, one per band. Each copy takes a valid-only stream
+of two 16-bit samples per cycle on ``clk`` with no backpressure, subtracts the
+tones of its tracked spurs and gives the saturated result four cycles later.
+Its spur tables and tracker contexts are written over an AXI4-Lite register
+port on ``aclk``, at half the rate. The macro is built with ``SPURS`` = 3 and
+is one flat ASAP7 hard macro with seven SRAM macros inside. All four copies
+are the same macro.
+
+The sample latency from input register to output register is four cycles, and
+a spur's new gain reaches the synthesizer 18 cycles after its bin dump. Both
+are frozen with the RTL (Spur canceller specification, section RTL freeze),
+so the band combiner can count on them. The arithmetic and the timing of
+every event are given in the Spur canceller specification, and the ports,
+registers and memory map in the Spur canceller interface.
+
+Outline and placement
+---------------------
+
+The macro is a rectangle of 161.892 um by 225.720 um (36,542.3 um2), 1.39
+times as tall as it is wide, so its long sides face east and west. The core
+is inset by 1.08 um on every side. The floorplan assumes the following
+placement in the ASIC:
+
+- The sample pins are on the east edge, which abuts the band's sample router.
+- The AXI4-Lite, scan and reset pins and ``aclk`` are on the west edge, below
+  the two SRAM columns that take the west edge from 92.88 um upward.
+- ``clk`` enters on the north edge, above the boundary between the
+  channelizer and the sample path.
+
+Every signal pin is on M4, except ``clk`` on M5.
+
+=============================  =====  =====  ==================================================
+pins                           count  edge   place
+=============================  =====  =====  ==================================================
+``smp_i_*``, ``smp_o_*``       68     east   5.1 to 220.6 um above the south edge, 3.216 um
+                                             apart, in the frozen order
+``clk``                        1      north  about 140.0 um from the west edge
+AXI, ``aclk``, resets, scan    134    west   5.95 to 88.94 um above the south edge, 0.624 um
+                                             apart
+``VDD``, ``VSS``               2      top    eight M9 straps each, across the whole core height
+=============================  =====  =====  ==================================================
+
+The sample pin order is frozen in ``flow/sample_pins.txt``, which is handed
+over with the views. It lists the pins from north to south. Input and output
+bits of equal weight alternate from ``smp_i_data[31]`` and ``smp_o_data[31]``
+down to bit 16, then come ``smp_i_valid``, ``smp_i_sync``, ``smp_o_valid``
+and ``smp_o_sync``, and then bits 15 down to 0. The router's pins must face
+them in that order. A copy that is flipped north to south presents the pins
+in the reverse order of the file. The order on the west edge is set by the pin
+script (write address, write data, write response, read address, read data,
+then ``aclk``, ``aresetn``, ``rst_n``, ``scan_en``, ``scan_in`` and
+``scan_out``, from north to south) and is not part of the frozen order.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+database that ``FINAL_DB`` names, and ``make signoff`` ends with it. Since the
+ECO stage became part of ``make signoff``, that database is the ECO's result.
+
+=====================  =======================  ===============================================
+file                   corner                   made by ``make handoff``, and use
+=====================  =======================  ===============================================
+``spc.lef``            none                     abstract of the final database, every layer
+                                                that the macro uses blocked over its outline,
+                                                for placement and routing of the top
+``6_final.gds``        none                     copy of the flow's GDS, for the chip's GDS,
+                                                DRC and LVS
+``spc.v``              none                     netlist of the final database, for the top's
+                                                netlist, LVS and gate-level simulation
+``spc_slow.lib``       SS, 0.63 V, 100 C        timing model of the routed macro with its
+                                                extracted parasitics, for setup at the top
+``spc_fast.lib``       FF, 0.77 V, 0 C          the same at the fast corner, for hold at the top
+``6_final.spef``       both                     extracted parasitics, for flat timing of the top
+                                                with the macro's netlist
+``func.sdc``           both                     the macro's constraints in functional mode
+``shift.sdc``          both                     the macro's constraints in scan shift
+``spc_views.sdc``      both                     ``func.sdc`` without its ``set_driving_cell``
+                                                lines, from which the Liberty views are written
+``sample_pins.txt``    none                     the frozen sample pin order
+``scan_chains.txt``    none                     the scan chain list of the same run
+=====================  =======================  ===============================================
+
+The kit has one set of extraction rules, so one SPEF serves both corners. The
+corner conditions are those of the kit's libraries that the views are built
+on.
+
+Each Liberty view is written in an OpenROAD session of its own, with only its
+corner loaded. With both corners loaded, the fast view takes the slow corner's
+clock-to-output, and a slow output arc in a fast view hides hold misses at the
+top. The views are written from ``spc_views.sdc``, which keeps the clocks,
+derates, loads and port budgets of functional mode but no driving cell. The timing model would otherwise count the clock port's driving
+cell into every arc, which again hides hold at the top, where the real driver
+is the top's own. For the same reason the clock source latency is set to zero
+before the model is written. Clocks are propagated, so the arcs include the
+macro's own clock insertion delay.
+
+The mode constraints source the sign-off command's procedure
+``at_mean_arrival`` to set the port budgets, so they are read where that
+command is installed. Only functional mode has Liberty views. Scan shift has
+no view, and its constraints come as ``shift.sdc``.
+
+Clocks
+------
+
+=========  ========  =========  ===================================================
+clock      period    frequency  sinks
+=========  ========  =========  ===================================================
+``clk``    889 ps    1.125 GHz  core, seven SRAM clock pins, scan chains 0 to 6
+``aclk``   1,778 ps  562.5 MHz  AXI slave and access state, scan chain 7
+=========  ========  =========  ===================================================
+
+Both clocks come from the same PLL, and their rising edges are aligned, so
+every other ``clk`` edge is also an ``aclk`` edge. The pair is timed as
+synchronous, and every crossing between them relies on that alignment. The
+top must deliver the two clocks to the ``clk`` and ``aclk`` pins with their
+edges aligned. The macro needs no phase signal, because its ``clk`` logic
+finds the ``aclk`` phase from a flop that toggles on ``aclk``. Inside the
+macro, buffers at the ``aclk`` port delay the small ``aclk`` tree until its
+flops are clocked within 10 ps of the mean arrival of ``clk`` at its flops.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip
+variation on cells and nets.
+
+The insertion delays of the macro's trees are the late arrivals of the rising
+edge at every flop and SRAM clock pin, read with the functional constraints,
+which drive each clock pin from a ``BUFx4_ASAP7_75t_L``. They were measured
+with ``make own-checks`` on the routed database of ``make signoff`` at
+ea8ec21 with its extracted parasitics (run record Second pass: make signoff
+from a clean checkout, section Own checks):
+
+=========  ===============  ===============
+clock      SS               FF
+=========  ===============  ===============
+``clk``    293.0 to 394.0   178.5 to 250.9
+``aclk``   366.7 to 372.2   222.7 to 227.5
+=========  ===============  ===============
+
+All figures are in ps. Arrivals at the seven SRAM clock pins rest on the
+SRAMs' typical-only view, so where one of them sets an end of a ``clk`` range,
+that end is an estimate. At the same run the sign-off read the registers on port paths
+within 31.3 ps of their clock's mean arrival and a clock-pin slew of at most
+44.1 ps, and passed both. The Liberty views carry this insertion in their
+arcs. The top's registers on paths to and from the macro's ports are balanced
+against the mean arrival at the macro's registers, because the port budgets
+below are counted from there.
+
+Resets
+------
+
+Both resets are active low and synchronous, and the macro does not
+synchronize them. Each is a timed input, so the top drives it from a register
+on its own clock within the budget given below.
+
+=============  ========  ================  ==================================================
+reset          clock     minimum length    clears
+=============  ========  ================  ==================================================
+``rst_n``      ``clk``   2 ``clk`` cycles  sample path, synthesizer, channelizer, tracker,
+                                           plan control, control and status registers,
+                                           arbiter and the datapath's SRAM accesses
+``aresetn``    ``aclk``  1 ``aclk`` cycle  AXI slave, and the request, response and
+                                           read-modify-write state of the access unit
+=============  ========  ================  ==================================================
+
+``rst_n`` must last two ``clk`` cycles so that an ``aclk`` edge always sees
+it. The core enters and leaves reset one edge after the port, through one
+register. The input register and the AXI ready signals take ``rst_n`` straight
+from the port, so no pair and no access is accepted while it is low. While it
+is asserted the sample outputs are invalid and the slave holds
+``s_axi_awready`` and ``s_axi_arready`` low. An AXI access whose response has
+not been raised when ``rst_n`` is first seen low is carried out after the
+release. An access already answered keeps its response, and the reset then
+clears its register effect. The output register still loads the pair of the
+edge at which ``rst_n`` is first seen low. ``rst_n`` alone does not reset the
+AXI slave.
+
+``aresetn`` alone abandons the access in flight, whose SRAM or register write
+may still land in the ``clk`` cycle after the ``aclk`` edge that sees the
+reset. A plan and range fetch that a ``SELECT`` write had started completes
+and arms its switch. The datapath, the control registers and the arbiter carry
+on, so the sample stream is not disturbed.
+
+Neither reset clears the SRAM contents, so software writes the spur table and
+the context rows after power-up. After both resets the sample port takes a
+pair in the first cycle after ``rst_n`` is released, and an AXI access
+presented in the first ``aclk`` cycle after a release is accepted at the end of
+the second. The full rules are in the Spur canceller specification, section
+Clocks and resets.
+
+Port budgets
+------------
+
+The budgets are the share of the clock period that belongs to the top, given
+as input and output delays. They are counted from the mean arrival of the
+clock at the macro's registers, not from the clock pin. The minimum delays are
+zero, so the macro's hold margin at its port registers assumes that no input
+changes before that arrival. The budgets stand in ``signoff/spc.limits.toml``
+and the sign-off holds the constraints to them.
+
+=================================  ========  ============  =====================  ========
+ports, functional mode             clock     budget, ps    driver assumed         load, fF
+=================================  ========  ============  =====================  ========
+``smp_i_*``                        ``clk``   356 input     ``BUFx2_ASAP7_75t_L``
+``smp_o_*``                        ``clk``   356 output                           4
+``rst_n``                          ``clk``   445 input     ``BUFx4_ASAP7_75t_L``
+``aresetn``, AXI inputs            ``aclk``  890 input     ``BUFx4_ASAP7_75t_L``
+AXI outputs                        ``aclk``  890 output                           10
+``scan_en``, ``scan_in[6:0]``      ``clk``   890 input     ``BUFx4_ASAP7_75t_L``
+``scan_in[7]``                     ``aclk``  890 input     ``BUFx4_ASAP7_75t_L``
+``scan_out[6:0]``                  ``clk``   890 output                           10
+``scan_out[7]``                    ``aclk``  890 output                           10
+``clk``, ``aclk``                                          ``BUFx4_ASAP7_75t_L``
+=================================  ========  ============  =====================  ========
+
+The sample budget is short because the router abuts the east edge. The
+``rst_n`` budget is half the core period. In functional mode ``scan_en`` is
+held low, so the scan outputs are constant and the scan inputs reach no flop. In
+scan shift every port has 890 ps of input or output delay against its own
+clock at 4,000 ps, with ``BUFx4_ASAP7_75t_L`` at every input and 10 fF at
+every output. There the sample ports, ``rst_n``, ``scan_en`` and chains 0 to
+6 are on ``clk``, and the AXI ports, ``aresetn`` and chain 7 on ``aclk``.
+
+Register port
+-------------
+
+The register port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit
+data. It handles one access at a time, and its responses have no fixed
+latency. Each copy therefore takes a 64 KiB window in the chip's address map.
+The ``ID`` register reads 0x53500103 (0x5350, version 1, ``SPURS`` = 3) in
+every copy, so the four copies are told apart by their windows alone.
+
+=================  ============================  ======
+byte address       contents                      access
+=================  ============================  ======
+0x0000 to 0x0017   control and status            R/W
+0x4000 to 0x5FFF   spur table, 256 plans         R/W
+0x8000 to 0x8FFF   context table, 64 rows        R/W
+0xC000 to 0xCBFF   bin history of spurs 0 to 2   R
+=================  ============================  ======
+
+Every other address completes with ``SLVERR``. The registers and the table
+layouts are in the Spur canceller interface, section Memory map and the
+sections after it.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are straps on M9, 1.6 um wide, that run
+across the whole core height. Each net has eight, 21.6 um apart, and a
+``VDD`` strap stands 1.6 um beside each ``VSS`` strap. The grid under them
+has M1 and M2 rails, M5 and M6 straps, narrow M7 straps under the M9 straps
+and an M8 and M9 mesh. The SRAMs' M4 supply pins are joined from M5.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only, and over the
+macro they are reserved for its supply, so the top routes no signal across
+it. The abstract blocks every layer over the outline.
+
+The static drop is limited to 2% of the supply on each rail, with each SRAM
+taken as 3 mW. The macro's own drop, from its M9 pins to its cells, is part of
+that limit. In the chip the drop of the top's grid down to the macro's pins
+adds to the macro's own, so the limit is shared out between the levels. The
+sign-off of ea8ec21 read 1.56% inside the macro. The power behind that figure
+includes the SRAMs at their typical-only view, so it is an estimate. The
+record does not split it by rail. The first pass at be87a72 read 1.57% on
+``VDD`` and 1.49% on ``VSS`` (run record First pass to GDS and sign-off). If
+the chip is held to 2% per rail, the top's grid may therefore drop at most
+about 0.44% at the macro's pins.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. There are eight chains. Chains 0 to 6
+are on ``clk`` and chain 7 on ``aclk``, so no chain mixes clocks. The chains
+are stitched by location after global placement, so their order changes with
+every run, and the chain list must come from the same run as the netlist.
+``scan_chains.txt`` has one line for each flop, with the chain number and the
+instance name, in shift order from ``scan_in`` to ``scan_out``. At ea8ec21 the
+``clk`` chains held 1,273 to 1,274 flops each and chain 7 held 92.
+
+``scan_en`` high selects scan shift, which is timed at 250 MHz with both
+clocks at 4,000 ps and their edges aligned. ``scan_en`` also drives the test
+enable of every clock gate, which holds the gates open while shifting. In
+functional mode the top must hold ``scan_en`` low. Each ``scan_in`` and each
+``scan_out`` passes a port buffer and an AND gate on ``scan_en``, so
+``scan_out`` is low whenever ``scan_en`` is low. The ``scan_in`` port
+buffers came after ea8ec21, whose ``scan_in[4]`` and ``scan_in[5]`` have none.
+The kit's scan flop has only an inverted output, so every flop of a chain
+inverts the bit that it passes on. Only the functional and scan shift modes
+are constrained. A shift simulation on the final netlist of ea8ec21 passed all
+eight chains.
+
+Measured figures
+----------------
+
+Unless a row says otherwise, the figures come from ``make signoff`` in a clean
+clone of ea8ec21 (run record Second pass: make signoff from a clean
+checkout). That pass ran before the ECO stage was part of the target, so its
+sign-off and its views come from the finished database. Every timing figure
+that touches an SRAM rests on the SRAMs' typical-only view with a 10% derate,
+so it is an estimate.
+
+=======================================  ==========================================  ======================
+figure                                   value                                       made by
+=======================================  ==========================================  ======================
+setup at SS, routed and extracted        +0.04 ps (estimate, SRAM paths)             ``signoff``
+hold at FF, both modes                   +14.0 ps                                    ``signoff``
+setup and hold on the ECO's database     +19.3 ps and +17.1 ps, slack check alone    ``signoff --only slack``
+port registers from the mean arrival     31.3 ps                                     ``signoff``
+clock-pin slew                           44.1 ps                                     ``signoff``
+static drop                              1.56% (estimate)                            ``signoff``
+power, workload at TT                    83.6 mW, 43.2 mW of it in the SRAMs         ``signoff``
+                                         (estimate)
+DRC and LVS                              pass                                        ``signoff``
+signal layers                            M1 to M7, no router marker                  ``signoff``
+routed cells, without taps and fill      101,773                                     ``signoff``
+utilization of the core, routed          59.3%                                       ``make own-checks``
+SLVT share                               5.4%                                        ``make own-checks``
+scan shift, every chain                  8 of 8                                      ``make own-checks``
+throughput and latencies                 2 samples a cycle, 4 and 18 cycles          bench workload run
+=======================================  ==========================================  ======================
+
+The ECO row is the sign-off's slack check alone on the ECO stage's result of
+the same pass. No other check has been run on that database.
+
+What is not signed off
+----------------------
+
+The macro is not signed off. The sign-off of ea8ec21 ended with
+``SIGNOFF OPEN spc (not signed off): 26 passed; open: rtl, electrical``. These
+items stand open:
+
+- ``scan_in[4]`` and ``scan_in[5]`` reach their ``scan_en`` gates with no
+  port buffer. The scan hook places a buffer at every ``scan_in`` since
+  83bf768, which has been placed but not routed.
+- The sign-off's random comparison of the final netlist with the RTL found
+  three differences at the write data of two history SRAMs, all in cycle 0
+  before the first clock edge, and none later. Its proof matched every
+  output, register and macro input, and the gate-level bench passed. The item
+  is held as a fault of the sign-off command, and no check of the project's
+  own stands in for it yet.
+- Stage ``entry`` uses 524.9 ps of the 533.4 ps that every datapath stage must
+  use, read by the project's own check on the routed database.
+- One tracker register (``numerator_coupling_3[23]``) drives 17 loads, one
+  over the limit of 16. The cause of the extra load has not been traced.
+- Placed setup at SS moves between -14.7 and -87.9 ps across placements of
+  equal logic, so the placed goal of -45 ps is not met reliably. The repair
+  after the clock tree reaches positive slack on each.
+- The reciprocal's result select (985ede0) and the ``scan_in`` port buffers
+  (83bf768) came after the pass and have not been routed.
+- The ECO's database has had its slack check alone. ``make signoff`` now
+  signs off and writes the views on that database, and no such run has been
+  recorded.
+- The placed cell count is about twice the plan's estimate of 50,000.
+
+The views of ea8ec21 therefore come from a database that is not the final
+one. The views of the run that signs off replace them, together with its
+netlist, SPEF and chain list. No top-level timing, power-grid or DRC run with
+these views has been made in this repository.
