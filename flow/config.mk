@@ -10,6 +10,7 @@ export SPURS ?= 3
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VERILOG_TOP_PARAMS = SPURS $(SPURS)
 export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 889
 export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
 export SDC_FILE_FLOW = $(SDC_FILE)
 
@@ -31,10 +32,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-# ABC recovers area on every path until it reaches its delay target, and it sees no
-# flop, uncertainty or wire. The target is the period less 27 ps of uncertainty, 35 ps
-# of setup and 80 ps of clock-to-output, with the 5% late derate taken off the rest.
-export ABC_CLOCK_PERIOD_IN_PS = 710
 # The quarter-wave, window and seed tables are read-only and map to logic.
 export SYNTH_MEMORY_MAX_BITS = 16384
 
