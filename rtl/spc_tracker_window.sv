@@ -65,6 +65,18 @@ module spc_tracker_window #(
         logic signed [23:0] retired_q;
         logic signed [23:0] added_i;
         logic signed [23:0] added_q;
+        logic [12:0]        retired_low_i;
+        logic [12:0]        retired_low_q;
+        logic [11:0]        retired_high_i;
+        logic [11:0]        retired_high_q;
+        logic [11:0]        retired_high_carry_i;
+        logic [11:0]        retired_high_carry_q;
+        logic [12:0]        added_low_i;
+        logic [12:0]        added_low_q;
+        logic [11:0]        added_high_i;
+        logic [11:0]        added_high_q;
+        logic [11:0]        added_high_carry_i;
+        logic [11:0]        added_high_carry_q;
 
         assign stored_i = 17'(signed'(bin[spur*32 +: 16])) + 17'(signed'(addend[spur*28 +: 14]));
         assign stored_q = 17'(signed'(bin[spur*32+16 +: 16])) + 17'(signed'(addend[spur*28+14 +: 14]));
@@ -76,11 +88,26 @@ module spc_tracker_window #(
         assign sum_q = window_sum[spur*48+24 +: 24];
 
         // Both sums are formed ahead of the select, because the frame controls arrive late
-        // from the schedule registers.
-        assign retired_i = sum_i - 24'(history_i);
-        assign retired_q = sum_q - 24'(history_q);
-        assign added_i = sum_i + 24'(history_i);
-        assign added_q = sum_q + 24'(history_q);
+        // from the schedule registers. Each is split at bit 12, and the carry out of the low
+        // half selects one of two high halves, since the full 24-bit carry does not fit the
+        // cycle after placement. S - h is S + ~h + 1, with ~h sign-extended like h.
+        assign retired_low_i = {1'b0, sum_i[11:0]} + {1'b0, ~history_i[11:0]} + 13'd1;
+        assign retired_low_q = {1'b0, sum_q[11:0]} + {1'b0, ~history_q[11:0]} + 13'd1;
+        assign retired_high_i = sum_i[23:12] + 12'(signed'(~history_i[15:12]));
+        assign retired_high_q = sum_q[23:12] + 12'(signed'(~history_q[15:12]));
+        assign retired_high_carry_i = sum_i[23:12] + 12'(signed'(~history_i[15:12])) + 12'd1;
+        assign retired_high_carry_q = sum_q[23:12] + 12'(signed'(~history_q[15:12])) + 12'd1;
+        assign retired_i = {retired_low_i[12] ? retired_high_carry_i : retired_high_i, retired_low_i[11:0]};
+        assign retired_q = {retired_low_q[12] ? retired_high_carry_q : retired_high_q, retired_low_q[11:0]};
+
+        assign added_low_i = {1'b0, sum_i[11:0]} + {1'b0, history_i[11:0]};
+        assign added_low_q = {1'b0, sum_q[11:0]} + {1'b0, history_q[11:0]};
+        assign added_high_i = sum_i[23:12] + 12'(signed'(history_i[15:12]));
+        assign added_high_q = sum_q[23:12] + 12'(signed'(history_q[15:12]));
+        assign added_high_carry_i = sum_i[23:12] + 12'(signed'(history_i[15:12])) + 12'd1;
+        assign added_high_carry_q = sum_q[23:12] + 12'(signed'(history_q[15:12])) + 12'd1;
+        assign added_i = {added_low_i[12] ? added_high_carry_i : added_high_i, added_low_i[11:0]};
+        assign added_q = {added_low_q[12] ? added_high_carry_q : added_high_q, added_low_q[11:0]};
 
         always_ff @(posedge history_clock) begin
             if (capture) begin
