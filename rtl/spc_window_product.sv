@@ -12,6 +12,9 @@ module spc_window_product (
     logic            last_negative;
     logic [24:0]     row_sum;
     logic [24:0]     row_carry;
+    logic [12:0]     low_total;
+    logic [12:0]     high_total;
+    logic [12:0]     high_total_carry;
     logic [15:0]     product;
     logic [7:0]      unused_fraction;
     logic            unused_sign;
@@ -31,8 +34,13 @@ module spc_window_product (
         .carry (row_carry)
     );
 
-    // (y w) >>> 8 always fits 16 bits because w is at most 256
-    assign {unused_sign, product, unused_fraction} = row_sum + row_carry;
+    // The add is split at bit 12, and the low carry selects one of two high halves, since
+    // the full 25-bit carry does not fit the cycle after placement. (y w) >>> 8 always fits
+    // 16 bits because w is at most 256.
+    assign low_total = {1'b0, row_sum[11:0]} + {1'b0, row_carry[11:0]};
+    assign high_total = row_sum[24:12] + row_carry[24:12];
+    assign high_total_carry = row_sum[24:12] + row_carry[24:12] + 13'd1;
+    assign {unused_sign, product, unused_fraction} = {low_total[12] ? high_total_carry : high_total, low_total[11:0]};
     assign windowed = product;
 
 endmodule
