@@ -65,6 +65,43 @@ proc centre {rows} {
   return [list [expr {round($x * $::units)}] [expr {round($y * $::units)}]]
 }
 
+# Copies of a register share its D net, which the repair after placement would
+# otherwise buffer as one chain running past every copy. Where more than six D
+# pins share it, they are driven through a tree of buffers instead, each placed
+# at the centre of the pins that it drives.
+proc drive_by_tree {net pins name} {
+  set buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set rows [lmap pin $pins {list $pin {*}[location [$pin getInst]]}]
+  foreach pin $pins {
+    $pin disconnect
+  }
+
+  set level 0
+  while {[llength $rows] > 6} {
+    set next {}
+    set index 0
+    foreach group [split_by_place $rows 6] {
+      set inst [odb::dbInst_create $::block $buffer "${name}_tree${level}_$index"]
+      set output [odb::dbNet_create $::block "${name}_tree${level}_$index"]
+      [$inst findITerm Y] connect $output
+      foreach row $group {
+        [lindex $row 0] connect $output
+      }
+      lassign [centre $group] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend next [list [$inst findITerm A] [microns $x] [microns $y]]
+      incr index
+    }
+    set rows $next
+    incr level
+  }
+
+  foreach row $rows {
+    [lindex $row 0] connect $net
+  }
+}
+
 # Registers of the listed modules that drive more than the limit, counted
 # through buffers and inverters, get one copy for each group of nearby loads.
 # A copy shares D, CLK and SE with its original, so it keeps the reset that
@@ -75,6 +112,7 @@ proc clone_registers {modules limit} {
   set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
   set cloned 0
   set copies 0
+  set trees 0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} {
@@ -106,6 +144,7 @@ proc clone_registers {modules limit} {
     }
 
     set index 0
+    set inputs {}
     foreach group $groups {
       if {$index == 0} {
         set driver $inst
@@ -121,6 +160,7 @@ proc clone_registers {modules limit} {
         $driver setPlacementStatus PLACED
         incr copies
       }
+      lappend inputs [$driver findITerm D]
       set inverted {}
       foreach row $group {
         lassign [lindex $row 0] object polarity
@@ -144,6 +184,11 @@ proc clone_registers {modules limit} {
       incr index
     }
     incr cloned
+
+    if {[llength $inputs] > 6} {
+      drive_by_tree [[$inst findITerm D] getNet] $inputs "[$inst getName]_d"
+      incr trees
+    }
   }
-  utl::info FLW 903 "$cloned registers over $limit loads besides scan, $copies copies added"
+  utl::info FLW 903 "$cloned registers over $limit loads besides scan, $copies copies added, $trees D trees"
 }
