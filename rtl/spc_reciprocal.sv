@@ -33,7 +33,12 @@ module spc_reciprocal (
     logic        step_low_carry;
     logic [16:0] result_base;
     logic [16:0] result_next;
-    logic [29:0] unused_step;
+    logic        step_quarter_carry;
+    logic        step_half_carry;
+    logic        step_half_carry_next;
+    logic [14:0] unused_step_quarter;
+    logic [14:0] unused_step_half;
+    logic [14:0] unused_step_half_next;
 
     logic [16:0] determinant_1;
     logic [16:0] seed_1;
@@ -162,7 +167,12 @@ module spc_reciprocal (
     // round(y0 r, 30), exactly one for a single spur. The result bits are added for
     // both carries out of the low 30 bits, and that carry then selects one. The full
     // add missed the period at placement, with the cloned result registers spread out.
-    assign {step_low_carry, unused_step} = {1'b0, step_sum_4[29:0]} + {1'b0, step_carry_4[29:0]};
+    // The carry itself is found the same way, from bits 29:15 for both carries out of
+    // bits 14:0.
+    assign {step_quarter_carry, unused_step_quarter} = {1'b0, step_sum_4[14:0]} + {1'b0, step_carry_4[14:0]};
+    assign {step_half_carry, unused_step_half} = {1'b0, step_sum_4[29:15]} + {1'b0, step_carry_4[29:15]};
+    assign {step_half_carry_next, unused_step_half_next} = {1'b0, step_sum_4[29:15]} + {1'b0, step_carry_4[29:15]} + 16'd1;
+    assign step_low_carry = step_quarter_carry ? step_half_carry_next : step_half_carry;
     assign result_base = step_sum_4[46:30] + step_carry_4[46:30];
     assign result_next = step_sum_4[46:30] + step_carry_4[46:30] + 17'd1;
     assign step_result = step_low_carry ? result_next : result_base;
