@@ -435,6 +435,12 @@ is first seen low is carried out after ``rst_n`` is released. An access already
 answered keeps its response, and the reset then clears its register effect. SRAM contents
 are not cleared.
 
+The take of a switch is registered with the input pair and copied across the
+east strip, so it is cleared by a reset register of its own rather than through
+the core reset's tree. That register stays low one cycle longer than the core
+reset, a cycle in which no switch can be armed, so the take is the same as
+under the core reset.
+
 ``aresetn`` resets only the AXI side: the slave and the request, response and
 read-modify-write state of the access unit. It must be held for at least one
 ``aclk`` cycle. An access in flight when it is asserted is abandoned. Its SRAM
