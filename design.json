@@ -82,6 +82,7 @@
       "+test=syncs",
       "+test=converge",
       "+test=pairs",
+      "+test=reciprocal",
       "+test=saturation",
       "+test=holds",
       "+test=switch_offsets",

@@ -1234,6 +1234,63 @@ module spc_tb;
         check_row(9);
     endtask
 
+    // Spurs 0 and 1 with equal start phases 36,442 phase units apart and a coupling of 1792 bring the
+    // determinant to 18517 at frame 259. It is the only determinant at which the carry-save halves of the
+    // reciprocal's Newton-Raphson step add to all ones in bits 29:15 with no carry out of bits 14:0, the one
+    // case where the rounding carry rests on the low carry being zero. Tracking stops after that frame,
+    // because at shift 0 the next update would replace the gain states it solved.
+
+    task automatic test_reciprocal();
+        longint      sync_edge;
+        logic [31:0] step0;
+        longint      estimates [4];
+        int          determinant;
+        int          telling;
+
+        edge_limit = 10000;
+        standard_plans();
+        step0 = 32'h0C1B_2A4F;
+        set_descriptor(3, 0, step0, 16'h1234, 1, 1, 1, 1792);
+        set_descriptor(3, 1, step0 + 32'd36442, 16'h1234, 1, 0, 1, 0);
+        set_descriptor(3, 2, 32'h3C9A_1E77, 16'h5E21, 1);
+        set_descriptor(3, 3, 32'h0, 16'h0, 0);
+        reset_both(2);
+        use_tones(3, 520.0, 380.0, 300.0, 8);
+        stream_mode = 1;
+        valid_percent = 100;
+        wait_edges(4);
+        write_plan(3);
+        for (int s = 0; s < 4; s++)
+            set_gain(13, s, 0.0, 0.0);
+        write_row(13);
+        write_word(CONTROL_ADDRESS, 32'h0000_0100);
+        select(3, 13);
+        sync_edge = edge_index + 3;
+        switch_at(sync_edge, 13);
+
+        // frame 259 solved, then its gain states kept
+        wait_until(dump_edge(259) + 2);
+        determinant = pair_determinant(0);
+        estimates = '{model.last_estimate_i[0], model.last_estimate_q[0], model.last_estimate_i[1],
+            model.last_estimate_q[1]};
+        write_word(CONTROL_ADDRESS, 32'h0000_0000);
+        $display("reciprocal: determinant %0d at frame 259, estimates %0d %0d %0d %0d", determinant, estimates[0],
+            estimates[1], estimates[2], estimates[3]);
+        if (determinant != 18517)
+            error($sformatf("determinant %0d at frame 259, not 18517", determinant));
+
+        // One LSB of R moves G by num / 64, so G must be at least one gain LSB and inside the clamp.
+        telling = 0;
+        foreach (estimates[i])
+            if ((estimates[i] >= 65536 || estimates[i] <= -65536) && estimates[i] < 2047 * 65536
+                    && estimates[i] > -2048 * 65536)
+                telling++;
+        if (telling == 0)
+            error("no estimate of the pair at frame 259 would show one LSB of the reciprocal");
+        wait_edges(32 * 4);
+        check_row(13);
+    endtask
+
     // saturated output, bins and gain states
 
     task automatic test_saturation();
@@ -2189,6 +2246,7 @@ module spc_tb;
             "syncs": test_syncs();
             "converge": test_converge();
             "pairs": test_pairs();
+            "reciprocal": test_reciprocal();
             "saturation": test_saturation();
             "holds": test_holds();
             "switch_offsets": test_switch_offsets();
