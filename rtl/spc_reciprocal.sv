@@ -5,7 +5,8 @@ module spc_reciprocal (
     input  logic [30:0] determinant_sum,
     input  logic [30:0] determinant_carry,
     input  logic        single,
-    output logic [16:0] reciprocal
+    output logic [16:0] reciprocal,
+    output logic        reciprocal_carry
 );
 
     logic        seed_clock;
@@ -29,10 +30,8 @@ module spc_reciprocal (
     logic [46:0] step_addend;
     logic [46:0] step_sum;
     logic [46:0] step_carry;
-    logic [16:0] step_result;
     logic        step_low_carry;
     logic [16:0] result_base;
-    logic [16:0] result_next;
     logic        step_quarter_carry;
     logic        step_half_carry;
     logic        step_half_carry_next;
@@ -164,21 +163,20 @@ module spc_reciprocal (
         step_carry_4 <= step_carry;
     end
 
-    // round(y0 r, 30), exactly one for a single spur. The result bits are added for
-    // both carries out of the low 30 bits, and that carry then selects one. The full
-    // add missed the period at placement, with the cloned result registers spread out.
-    // The carry itself is found the same way, from bits 29:15 for both carries out of
-    // bits 14:0.
+    // round(y0 r, 30), exactly one for a single spur. R leaves as its high bits and the
+    // carry out of the low 30 bits, which the estimate adds as one more row, because the
+    // full add missed the period at placement with the cloned registers spread out. R stays
+    // under 2^17, so the high bits never wrap. The carry comes from bits 29:15 for both
+    // carries out of bits 14:0.
     assign {step_quarter_carry, unused_step_quarter} = {1'b0, step_sum_4[14:0]} + {1'b0, step_carry_4[14:0]};
     assign {step_half_carry, unused_step_half} = {1'b0, step_sum_4[29:15]} + {1'b0, step_carry_4[29:15]};
     assign {step_half_carry_next, unused_step_half_next} = {1'b0, step_sum_4[29:15]} + {1'b0, step_carry_4[29:15]} + 16'd1;
     assign step_low_carry = step_quarter_carry ? step_half_carry_next : step_half_carry;
     assign result_base = step_sum_4[46:30] + step_carry_4[46:30];
-    assign result_next = step_sum_4[46:30] + step_carry_4[46:30] + 17'd1;
-    assign step_result = step_low_carry ? result_next : result_base;
 
     always_ff @(posedge result_clock) begin
-        reciprocal <= single ? 17'd16384 : step_result;
+        reciprocal <= single ? 17'd16384 : result_base;
+        reciprocal_carry <= !single && step_low_carry;
     end
 
 endmodule

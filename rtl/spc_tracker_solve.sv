@@ -57,6 +57,11 @@ module spc_tracker_solve #(
     logic [30:0]           determinant_sum;
     logic [30:0]           determinant_carry;
     logic [16:0]           reciprocal;
+    logic                  reciprocal_carry;
+    logic [43:0]           product_sum_i;
+    logic [43:0]           product_carry_i;
+    logic [43:0]           product_sum_q;
+    logic [43:0]           product_carry_q;
     logic [1:0]            numerator_slot;
     logic [1:0]            other_slot;
     logic                  conjugate;
@@ -271,7 +276,8 @@ module spc_tracker_solve #(
         .determinant_sum   (determinant_sum_0),
         .determinant_carry (determinant_carry_0),
         .single            (~|stage_info[4][INFO-1 -: PAIRS]),
-        .reciprocal        (reciprocal)
+        .reciprocal        (reciprocal),
+        .reciprocal_carry  (reciprocal_carry)
     );
 
     // Numerators beside the reciprocal, conjugate coupling for the upper spur of a pair. Their
@@ -376,8 +382,8 @@ module spc_tracker_solve #(
         .multiplier   ({1'b0, reciprocal}),
         .negate       (1'b0),
         .addend       (estimate_addend_i),
-        .sum          (estimate_sum_i),
-        .carry        (estimate_carry_i)
+        .sum          (product_sum_i),
+        .carry        (product_carry_i)
     );
 
     spc_multiply_add #(
@@ -391,8 +397,25 @@ module spc_tracker_solve #(
         .multiplier   ({1'b0, reciprocal}),
         .negate       (1'b0),
         .addend       (estimate_addend_q),
-        .sum          (estimate_sum_q),
-        .carry        (estimate_carry_q)
+        .sum          (product_sum_q),
+        .carry        (product_carry_q)
+    );
+
+    // the reciprocal's low carry adds the numerator once more
+    spc_carry_save_adder #(.WIDTH(44)) u_estimate_carry_i (
+        .first  (product_sum_i),
+        .second (product_carry_i),
+        .third  (reciprocal_carry ? 44'(signed'(numerator_i_5)) : 44'd0),
+        .sum    (estimate_sum_i),
+        .carry  (estimate_carry_i)
+    );
+
+    spc_carry_save_adder #(.WIDTH(44)) u_estimate_carry_q (
+        .first  (product_sum_q),
+        .second (product_carry_q),
+        .third  (reciprocal_carry ? 44'(signed'(numerator_q_5)) : 44'd0),
+        .sum    (estimate_sum_q),
+        .carry  (estimate_carry_q)
     );
 
     always_ff @(posedge estimate_rows_clock) begin
