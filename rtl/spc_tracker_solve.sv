@@ -39,7 +39,9 @@ module spc_tracker_solve #(
 
     logic                  slot_valid;
     logic [1:0]            slot;
-    logic [PAIRS-1:0]      slot_pair;
+    logic [PAIRS-1:0]      next_pair;
+    logic [31:0]           next_coupling;
+    logic                  entry_clock;
     logic                  determinant_clock;
     logic                  operand_clock;
     logic                  numerator_rows_clock;
@@ -48,8 +50,17 @@ module spc_tracker_solve #(
     logic                  step_clock;
     logic                  moved_clock;
 
-    logic [PAIRS*31-1:0]   pair_determinant_sum;
-    logic [PAIRS*31-1:0]   pair_determinant_carry;
+    logic [31:0]           slot_coupling;
+    logic [15:0]           next_one;
+    logic [15:0]           next_two;
+    logic [15:0]           next_negative;
+    logic [15:0]           slot_one;
+    logic [15:0]           slot_two;
+    logic [15:0]           slot_negative;
+    logic [16*31-1:0]      determinant_rows;
+    logic [1:0]            determinant_last_negative;
+    logic [1:0]            determinant_negative_count;
+    logic [30:0]           determinant_negative_row;
     logic [31:0]           numerator_coupling_3;
     logic [47:0]           own_sum_3;
     logic [47:0]           other_sum_3;
@@ -159,6 +170,13 @@ module spc_tracker_solve #(
     end
 
     // each stage register loads only when a slot enters it
+    spc_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (next_slot_valid),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+    );
+
     spc_clock_gate u_operand_gate (
         .clk         (clk),
         .enable      (stage_valid[2]),
@@ -208,60 +226,61 @@ module spc_tracker_solve #(
         .gated_clk   (moved_clock)
     );
 
-    // The coupling of a pair holds for the whole frame, so each pair's determinant is formed
-    // straight from its coupling register, and the slot's pair is selected at the end. The
-    // slot's first cycle, in which only the slot registers load, would otherwise hold nothing
-    // but the select. Every booth digit is negated, so the squares of cf come out negative and
-    // det comes out of the add. A single spur selects no pair and gets the offset alone.
-    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_determinant
-        logic [15:0]      one;
-        logic [15:0]      two;
-        logic [15:0]      negative;
-        logic [16*31-1:0] rows;
-        logic [1:0]       last_negative;
-        logic [1:0]       negative_count;
-        logic [30:0]      negative_row;
-
-        for (genvar term = 0; term < 2; term++) begin : g_term
-            spc_booth_encoder #(.WIDTH(16), .NEGATE(1'b1)) u_encoder (
-                .value    (coupling[pair*32+term*16 +: 16]),
-                .one      (one[term*8 +: 8]),
-                .two      (two[term*8 +: 8]),
-                .negative (negative[term*8 +: 8])
-            );
-
-            spc_booth_rows #(.WIDTH(16), .DIGITS(8), .ROW_WIDTH(31)) u_rows (
-                .multiplicand  (coupling[pair*32+term*16 +: 16]),
-                .one           (one[term*8 +: 8]),
-                .two           (two[term*8 +: 8]),
-                .negative      (negative[term*8 +: 8]),
-                .rows          (rows[term*8*31 +: 8*31]),
-                .last_negative (last_negative[term])
-            );
-        end
-
-        assign negative_count = 2'(last_negative[0]) + 2'(last_negative[1]);
-        assign negative_row = 31'(negative_count) << 14;
-
-        spc_compressor #(.ROWS(19), .WIDTH(31)) u_compressor (
-            .rows  ({31'd0, negative_row, DETERMINANT_CONSTANT, rows}),
-            .sum   (pair_determinant_sum[pair*31 +: 31]),
-            .carry (pair_determinant_carry[pair*31 +: 31])
-        );
-    end
-
-    assign slot_pair = slot_info[INFO-1 -: PAIRS];
+    // the slot's coupling is picked a cycle ahead, a single spur selects no pair and gets zero
+    spc_select #(.COUNT(SPURS), .WIDTH(PAIRS)) u_next_pair_select (
+        .values   (pair_select),
+        .index    (next_slot),
+        .selected (next_pair)
+    );
 
     always_comb begin
-        determinant_sum = slot_pair == '0 ? DETERMINANT_OFFSET : '0;
-        determinant_carry = '0;
+        next_coupling = '0;
         for (int pair = 0; pair < PAIRS; pair++) begin
-            if (slot_pair[pair]) begin
-                determinant_sum = determinant_sum | pair_determinant_sum[pair*31 +: 31];
-                determinant_carry = determinant_carry | pair_determinant_carry[pair*31 +: 31];
+            if (next_pair[pair]) begin
+                next_coupling = next_coupling | coupling[pair*32 +: 32];
             end
         end
     end
+
+    // The determinant's multiplier digits are encoded in the entry stage, whose select
+    // alone would leave it under the stage floor. Every digit is negated, so the squares
+    // of cf come out negative and det comes out of the add.
+    for (genvar term = 0; term < 2; term++) begin : g_determinant_digits
+        spc_booth_encoder #(.WIDTH(16), .NEGATE(1'b1)) u_encoder (
+            .value    (next_coupling[term*16 +: 16]),
+            .one      (next_one[term*8 +: 8]),
+            .two      (next_two[term*8 +: 8]),
+            .negative (next_negative[term*8 +: 8])
+        );
+    end
+
+    always_ff @(posedge entry_clock) begin
+        slot_coupling <= next_coupling;
+        slot_one <= next_one;
+        slot_two <= next_two;
+        slot_negative <= next_negative;
+    end
+
+    // determinant
+    for (genvar term = 0; term < 2; term++) begin : g_determinant_rows
+        spc_booth_rows #(.WIDTH(16), .DIGITS(8), .ROW_WIDTH(31)) u_rows (
+            .multiplicand  (slot_coupling[term*16 +: 16]),
+            .one           (slot_one[term*8 +: 8]),
+            .two           (slot_two[term*8 +: 8]),
+            .negative      (slot_negative[term*8 +: 8]),
+            .rows          (determinant_rows[term*8*31 +: 8*31]),
+            .last_negative (determinant_last_negative[term])
+        );
+    end
+
+    assign determinant_negative_count = 2'(determinant_last_negative[0]) + 2'(determinant_last_negative[1]);
+    assign determinant_negative_row = 31'(determinant_negative_count) << 14;
+
+    spc_compressor #(.ROWS(19), .WIDTH(31)) u_determinant (
+        .rows  ({31'd0, determinant_negative_row, DETERMINANT_CONSTANT, determinant_rows}),
+        .sum   (determinant_sum),
+        .carry (determinant_carry)
+    );
 
     always_ff @(posedge determinant_clock) begin
         determinant_sum_0 <= determinant_sum;
