@@ -85,7 +85,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) finish
 	$(MAKE) eco
-	signoff run signoff/spc.toml -j $(THREADS); status=$$?; \
+	signoff run signoff/spc.toml -j $(THREADS) --record; status=$$?; \
 		$(MAKE) own-checks SPEF_SLOW=$(ECO_RESULTS)/6_final.spef SPEF_FAST=$(ECO_RESULTS)/6_final.spef || status=1; \
 		$(MAKE) formal || status=1; \
 		$(MAKE) handoff || status=1; exit $$status
