@@ -59,8 +59,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
-database that ``FINAL_DB`` names, and ``make signoff`` ends with it. Since the
-ECO stage became part of ``make signoff``, that database is the ECO's result.
+database that ``FINAL_DB`` names, and ``make signoff`` ends with it. That
+database is the result of the ECO stage.
 
 =====================  =======================  ===============================================
 file                   corner                   made by ``make handoff``, and use
@@ -128,22 +128,22 @@ variation on cells and nets.
 The insertion delays of the macro's trees are the late arrivals of the rising
 edge at every flop and SRAM clock pin, read with the functional constraints,
 which drive each clock pin from a ``BUFx4_ASAP7_75t_L``. They were measured
-with ``make own-checks`` on the routed database of ``make signoff`` at
-ea8ec21 with its extracted parasitics (run record Second pass: make signoff
-from a clean checkout, section Own checks):
+with ``make own-checks`` on the ECO's database of ``make signoff`` at 89925b3
+with its extracted parasitics (run record Third pass: make signoff with the
+ECO stage, section Own checks):
 
 =========  ===============  ===============
 clock      SS               FF
 =========  ===============  ===============
-``clk``    293.0 to 394.0   178.5 to 250.9
-``aclk``   366.7 to 372.2   222.7 to 227.5
+``clk``    314.9 to 422.8   196.1 to 259.8
+``aclk``   373.6 to 389.4   229.4 to 242.8
 =========  ===============  ===============
 
 All figures are in ps. Arrivals at the seven SRAM clock pins rest on the
 SRAMs' typical-only view, so where one of them sets an end of a ``clk`` range,
-that end is an estimate. At the same run the sign-off read the registers on port paths
-within 31.3 ps of their clock's mean arrival and a clock-pin slew of at most
-44.1 ps, and passed both. The Liberty views carry this insertion in their
+that end is an estimate. At the same run the sign-off read the registers on
+port paths within 16.2 ps of their clock's mean arrival and a clock-pin slew
+of at most 54.9 ps, and passed both. The Liberty views carry this insertion in their
 arcs. The top's registers on paths to and from the macro's ports are balanced
 against the mean arrival at the macro's registers, because the port budgets
 below are counted from there.
@@ -262,12 +262,10 @@ The static drop is limited to 2% of the supply on each rail, with each SRAM
 taken as 3 mW. The macro's own drop, from its M9 pins to its cells, is part of
 that limit. In the chip the drop of the top's grid down to the macro's pins
 adds to the macro's own, so the limit is shared out between the levels. The
-sign-off of ea8ec21 read 1.56% inside the macro. The power behind that figure
-includes the SRAMs at their typical-only view, so it is an estimate. The
-record does not split it by rail. The first pass at be87a72 read 1.57% on
-``VDD`` and 1.49% on ``VSS`` (run record First pass to GDS and sign-off). If
-the chip is held to 2% per rail, the top's grid may therefore drop at most
-about 0.44% at the macro's pins.
+sign-off of 89925b3 read 1.54% on ``VDD`` and 1.23% on ``VSS`` inside the
+macro. The power behind those figures includes the SRAMs at their typical-only
+view, so they are estimates. If the chip is held to 2% per rail, the top's
+grid may therefore drop at most about 0.46% on ``VDD`` at the macro's pins.
 
 Test
 ----
@@ -277,85 +275,60 @@ are on ``clk`` and chain 7 on ``aclk``, so no chain mixes clocks. The chains
 are stitched by location after global placement, so their order changes with
 every run, and the chain list must come from the same run as the netlist.
 ``scan_chains.txt`` has one line for each flop, with the chain number and the
-instance name, in shift order from ``scan_in`` to ``scan_out``. At ea8ec21 the
-``clk`` chains held 1,273 to 1,274 flops each and chain 7 held 92.
+instance name, in shift order from ``scan_in`` to ``scan_out``. At 89925b3 the
+``clk`` chains held 1,272 to 1,273 flops each and chain 7 held 92.
 
 ``scan_en`` high selects scan shift, which is timed at 250 MHz with both
 clocks at 4,000 ps and their edges aligned. ``scan_en`` also drives the test
 enable of every clock gate, which holds the gates open while shifting. In
 functional mode the top must hold ``scan_en`` low. Each ``scan_in`` and each
 ``scan_out`` passes a port buffer and an AND gate on ``scan_en``, so
-``scan_out`` is low whenever ``scan_en`` is low. The ``scan_in`` port
-buffers came after ea8ec21, whose ``scan_in[4]`` and ``scan_in[5]`` have none.
-The kit's scan flop has only an inverted output, so every flop of a chain
+``scan_out`` is low whenever ``scan_en`` is low. The kit's scan flop has only an inverted output, so every flop of a chain
 inverts the bit that it passes on. Only the functional and scan shift modes
-are constrained. A shift simulation on the final netlist of ea8ec21 passed all
+are constrained. A shift simulation on the final netlist of 89925b3 passed all
 eight chains.
 
 Measured figures
 ----------------
 
 Unless a row says otherwise, the figures come from ``make signoff`` in a clean
-clone of ea8ec21 (run record Second pass: make signoff from a clean
-checkout). That pass ran before the ECO stage was part of the target, so its
-sign-off and its views come from the finished database. Every timing figure
-that touches an SRAM rests on the SRAMs' typical-only view with a 10% derate,
-so it is an estimate.
+clone of 89925b3, which signs off the database of its ECO stage (run record
+Third pass: make signoff with the ECO stage). Every timing figure that touches
+an SRAM rests on the SRAMs' typical-only view with a 10% derate, so it is an
+estimate.
 
 =======================================  ==========================================  ======================
 figure                                   value                                       made by
 =======================================  ==========================================  ======================
-setup at SS, routed and extracted        +0.04 ps (estimate, SRAM paths)             ``signoff``
-hold at FF, both modes                   +14.0 ps                                    ``signoff``
-setup and hold on the ECO's database     +19.3 ps and +17.1 ps, slack check alone    ``signoff --only slack``
-port registers from the mean arrival     31.3 ps                                     ``signoff``
-clock-pin slew                           44.1 ps                                     ``signoff``
-static drop                              1.56% (estimate)                            ``signoff``
-power, workload at TT                    83.6 mW, 43.2 mW of it in the SRAMs         ``signoff``
-                                         (estimate)
+setup at SS, routed and extracted        +29.0 ps (estimate, SRAM write data)        ``signoff``
+hold at FF, both modes                   +10.9 ps                                    ``signoff``
+port registers from the mean arrival     16.2 ps                                     ``signoff``
+clock-pin slew                           54.9 ps                                     ``signoff``
+static drop                              1.54% VDD, 1.23% VSS (estimate)             ``signoff``
+power, workload at TT                    83.7 mW (estimate)                          ``signoff``
 DRC and LVS                              pass                                        ``signoff``
 signal layers                            M1 to M7, no router marker                  ``signoff``
-routed cells, without taps and fill      101,773                                     ``signoff``
-utilization of the core, routed          59.3%                                       ``make own-checks``
-SLVT share                               5.4%                                        ``make own-checks``
+routed logic cells, without taps, fill   100,739                                     ``make own-checks``
+and decaps
+utilization of the core, routed          59.1%                                       ``make own-checks``
+SLVT share                               5.7%                                        ``make own-checks``
 scan shift, every chain                  8 of 8                                      ``make own-checks``
 throughput and latencies                 2 samples a cycle, 4 and 18 cycles          bench workload run
 =======================================  ==========================================  ======================
 
-The ECO row is the sign-off's slack check alone on the ECO stage's result of
-the same pass. No other check has been run on that database.
-
 What is not signed off
 ----------------------
 
-The macro is not signed off. The sign-off of ea8ec21 ended with
-``SIGNOFF OPEN spc (not signed off): 26 passed; open: rtl, electrical``. These
+The macro is not signed off. Every check of the sign-off command passes on the
+ECO's database of 89925b3, and its recording run ended ``SIGNOFF PASS``. These
 items stand open:
 
-- ``scan_in[4]`` and ``scan_in[5]`` reach their ``scan_en`` gates with no
-  port buffer. The scan hook places a buffer at every ``scan_in`` since
-  83bf768, which has been placed but not routed.
-- The sign-off's random comparison of the final netlist with the RTL found
-  three differences at the write data of two history SRAMs, all in cycle 0
-  before the first clock edge, and none later. Its proof matched every
-  output, register and macro input, and the gate-level bench passed. The item
-  is held as a fault of the sign-off command, and no check of the project's
-  own stands in for it yet.
-- Stage ``entry`` uses 524.9 ps of the 533.4 ps that every datapath stage must
+- Stage ``entry`` uses 508.8 ps of the 533.4 ps that every datapath stage must
   use, read by the project's own check on the routed database.
-- One tracker register (``numerator_coupling_3[23]``) drives 17 loads, one
-  over the limit of 16. The cause of the extra load has not been traced.
-- Placed setup at SS moves between -14.7 and -87.9 ps across placements of
-  equal logic, so the placed goal of -45 ps is not met reliably. The repair
-  after the clock tree reaches positive slack on each.
-- The reciprocal's result select (985ede0) and the ``scan_in`` port buffers
-  (83bf768) came after the pass and have not been routed.
-- The ECO's database has had its slack check alone. ``make signoff`` now
-  signs off and writes the views on that database, and no such run has been
-  recorded.
+- The commits after 89925b3 (the D trees of cloned registers, the
+  reciprocal's carry row and a further bench run) have been placed but not
+  routed, so the views of 89925b3 are not those of the final RTL.
 - The placed cell count is about twice the plan's estimate of 50,000.
 
-The views of ea8ec21 therefore come from a database that is not the final
-one. The views of the run that signs off replace them, together with its
-netlist, SPEF and chain list. No top-level timing, power-grid or DRC run with
-these views has been made in this repository.
+No top-level timing, power-grid or DRC run with these views has been made in
+this repository.

@@ -11,8 +11,10 @@ routing's in a global-route row. In a row at 6_final, slack is the
 sign-off's own (``signoff run signoff/spc.toml``, extracted parasitics, setup
 at SS and hold at FF in ``func``) and DRC is the count of the router's
 markers. A 6_0_eco row gives the sign-off's slack check alone on the ECO's
-database. Area is that of cells, taps and macros as ``report_design_area``
-gives it.
+database. From ``third_pass`` on, ``make signoff`` signs off the ECO's
+database, so the 6_0_eco row holds the whole sign-off's slack and the 6_final
+row the flow's own report. Area is that of cells, taps and macros as
+``report_design_area`` gives it.
 
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 run                        stage reached   WNS, ps   TNS, ps     hold,    overflow  DRC    area, um2
@@ -44,6 +46,15 @@ second_pass (ea8ec21)      5_1_grt         +17.5     0.0         +19.3    0     
 second_pass (ea8ec21)      6_final         +0.04     0.0         +14.0    0         0      21,189
 second_pass (ea8ec21)      6_0_eco         +19.3     0.0         +17.1    n/a       0      21,214
 seed_select (985ede0)      3_place         -87.9     -2,500      -12.7    0.0986    n/a    20,136
+placed_goal (131acaf)      3_place         -75.5     -2,215      -12.5    0.0999    n/a    20,129
+placed_goal (89925b3)      3_place         -57.8     -1,479      -12.9    0.0993    n/a    20,107
+placed_goal (fca5a54)      3_place         -49.1     -1,672      -12.7    0.0993    n/a    20,124
+placed_goal (c77e4f5)      3_place         -70.7     -978        -12.5    0.0996    n/a    20,291
+placed_goal (2329352)      3_place         -32.0     -640        -12.8    0.0988    n/a    20,218
+third_pass (89925b3)       4_cts           +26.2     0.0         +10.3    0.0993    n/a    n/a
+third_pass (89925b3)       5_1_grt         +7.1      0.0         +20.0    0         n/a    21,071
+third_pass (89925b3)       6_final         -10.0     -10.0       +10.2    0         0      21,071
+third_pass (89925b3)       6_0_eco         +29.0     0.0         +10.9    0         0      21,095
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -68,6 +79,12 @@ Records:
   registers kept per product and the ECO stage tried on its result.
 - ``seed_select.rst``: the reciprocal's seed and result selected by a carry,
   and how far placed timing moves between placements of equal logic.
+- ``placed_goal.rst``: the take's own reset, the D trees of cloned registers,
+  the carry splits, the reciprocal's carry row and the entry stage, placed
+  after each, down to -32.0 ps.
+- ``third_pass.rst``: ``make signoff`` with the ECO stage from a clean clone
+  of 89925b3, and the register clones behind the ``rtl`` check's random
+  differences.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 - ``switch_take.rst``: the reset register, the switch take and the window
   steps, placed again after each change.

@@ -3,15 +3,15 @@ spc,bench_cycles,10421
 spc,bench_gain_latency_cycles,18
 spc,bench_sample_latency_cycles,4
 spc,bench_samples_per_cycle,2
-spc,cell_area_um2,14062.7
+spc,cell_area_um2,13968.8
 spc,core_area_um2,35709.7
 spc,die_area_um2,36542.3
 spc,excepted_endpoints,0
 spc,exceptions,2
-spc,hold_slack_ns,0.013982
+spc,hold_slack_ns,0.010915
 spc,period_ns,0.889
-spc,power_mw,83.6341
-spc,setup_slack_ns,4.4e-05
-spc,synth_cells,94278
-spc,timed_endpoints,38118
-spc,wire_length_um,577061
+spc,power_mw,83.6675
+spc,setup_slack_ns,0.028976
+spc,synth_cells,93311
+spc,timed_endpoints,38096
+spc,wire_length_um,573481

@@ -11,87 +11,90 @@ a 562.5 MHz clock.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is the finished layout of `make signoff` at ea8ec21
-(`runs/second_pass.rst`): the two mirrored macro columns on the west side with
-their channel, the history column in the centre, and the M9 supply straps.
+The picture is the finished layout of `make signoff` at 89925b3 after its ECO
+stage (`runs/third_pass.rst`): the two mirrored macro columns on the west side
+with their channel, the history column in the centre, and the M9 supply straps.
 
 The specification is `doc/plan.rst`, the ports, registers and memory map are in
-`doc/interface.rst`, and the review findings with the tests that cover them are in
-`doc/design_review.rst`. The RTL is frozen at `SPURS` = 3 with a sample latency
-of 4 cycles, a gain latency of 18 cycles and a die of 161.892 x 225.720 um
-(`doc/plan.rst`, RTL freeze).
+`doc/interface.rst`, the integration notes for the chip are in
+`doc/integration.rst`, and the review findings with the tests that cover them
+are in `doc/design_review.rst`. The RTL is frozen at `SPURS` = 3 with a sample
+latency of 4 cycles, a gain latency of 18 cycles and a die of
+161.892 x 225.720 um (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 Unless the row says otherwise, the figures come from one `make signoff` in a
-clean clone of ea8ec21 (`runs/second_pass.rst`), whose sign-off was recorded
-in `runs/signoff.csv`.
+clean clone of 89925b3 (`runs/third_pass.rst`), which signs off the database of
+its ECO stage, and from the sign-off of that database recorded in
+`runs/signoff.csv`.
 
 | target | bound | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, ea8ec21 |
-| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, ea8ec21 |
-| bin dump to synthesizer | at most 23 cycles | 18 | bench `+test=workload`, ea8ec21 |
-| bench against the reference model | every run passes | every run passes on RTL (14 of 14 bench items), 20 of 20 gate-level runs | `signoff`, ea8ec21 |
-| coverage of lines and branches | 90% | 99.5% and 99.4% | `signoff`, ea8ec21 |
-| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (101 and 105 proved equivalent by `make formal`) | `signoff`, ea8ec21 |
-| core clock at SS, placed | WNS no worse than -45 ps | -56.9 ps (ea8ec21), -14.7 ps (14018bd), -87.9 ps (985ede0) | `runs/seed_select.rst` |
-| setup at SS, routed, extracted | 0 | +0.04 ps (estimate, SRAM paths) | `signoff`, ea8ec21 |
-| hold at FF, routed, extracted | 0 | +14.0 ps in both modes | `signoff`, ea8ec21 |
-| slew, capacitance | Liberty limits | no miss | `signoff`, ea8ec21 |
-| clock-pin slew, port register skew | `signoff` clocks | pass, 44.1 ps and 31.3 ps | `signoff`, ea8ec21 |
-| signal layers | M1 to M7 | pass, no router marker | `signoff`, ea8ec21 |
-| static IR drop, SRAMs at 3 mW | 2% per rail | 1.56% | `signoff`, ea8ec21 |
-| power, workload at 1.125 GHz | none | 83.6 mW at TT, 43.2 mW of it in the SRAMs (estimate, typical-only SRAM view) | `signoff`, ea8ec21 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, ea8ec21 |
-| stage balance | 60% of the period on every datapath stage | fail, `entry` 524.9 ps against 533.4 ps | `make own-checks`, final SPEF, ea8ec21 |
-| fanout with clones | 16 loads through buffers | fail, one register with 17; 1,984 clones keep scan and reset | `make own-checks`, ea8ec21 |
-| SLVT share | at most 32% | 5.4% | `make own-checks`, ea8ec21 |
-| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, ea8ec21 |
-| utilization | 54% at the floorplan | 54.1% at the floorplan (f633a34, CI), 59.3% routed (ea8ec21) | `make ci`, `make own-checks` |
+| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, 89925b3 |
+| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 89925b3 |
+| bin dump to synthesizer | at most 23 cycles | 18 | bench `+test=workload`, 89925b3 |
+| bench against the reference model | every run passes | 14 of 14 bench items on RTL, 20 of 20 gate-level runs (89925b3); 15 of 15 with `+test=reciprocal` (2329352) | `signoff` |
+| coverage of lines and branches | 90% | 99.51% and 99.45% | `signoff`, 89925b3 |
+| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (102 and 106 proved equivalent by `make formal`), the same at 2329352 | `signoff`, 89925b3 |
+| core clock at SS, placed | WNS no worse than -45 ps | -32.0 ps | `make place`, 2329352, `runs/placed_goal.rst` |
+| setup at SS, routed, extracted | 0 | +29.0 ps (estimate, SRAM write data) | `signoff`, 89925b3 |
+| hold at FF, routed, extracted | 0 | +10.9 ps in both modes | `signoff`, 89925b3 |
+| slew, capacitance | Liberty limits | no miss | `signoff`, 89925b3 |
+| clock-pin slew, port register skew | `signoff` clocks | pass, 54.9 ps and 16.2 ps | `signoff`, 89925b3 |
+| signal layers | M1 to M7 | pass, no router marker | `signoff`, 89925b3 |
+| static IR drop, SRAMs at 3 mW | 2% per rail | 1.54% VDD, 1.23% VSS | `signoff`, 89925b3 |
+| power, workload at 1.125 GHz | none | 83.7 mW at TT (estimate, typical-only SRAM view) | `signoff`, 89925b3 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, 89925b3 |
+| stage balance | 60% of the period on every datapath stage | fail, `entry` 508.8 ps against 533.4 ps | `make own-checks`, final SPEF, 89925b3 |
+| fanout with clones | 16 loads through buffers | pass, at most 16; 1,931 clones keep scan and reset | `make own-checks`, 89925b3 |
+| SLVT share | at most 32% | 5.7% | `make own-checks`, 89925b3 |
+| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, 89925b3 |
+| utilization | 54% at the floorplan | 54.1% at the floorplan (CI), 59.1% routed (89925b3) | `make ci`, `make own-checks` |
 | outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.39) | `flow/config.mk`, 5ddd2df |
-| placed cells | about 50,000 | 101,773 routed (`signoff` placement, without taps and fill) | `signoff`, ea8ec21, `runs/size_choice.rst` |
+| placed cells | about 50,000 | 100,739 logic cells routed, without taps, fill and decaps | `make own-checks`, 89925b3, `runs/size_choice.rst` |
 
 The latencies and throughput come from the bench's measurement at the ports.
 Every timing figure that touches an SRAM rests on the macros' typical-only view
-with its 10% derate, so it is an estimate. The sign-off ended
-`SIGNOFF OPEN spc (not signed off): 26 passed; open: rtl, electrical`.
+with its 10% derate, so it is an estimate. The sign-off run inside
+`make signoff` ended `SIGNOFF FAIL spc (not signed off): 26 passed; failed:
+electrical, record`, because the pending rows of the port buffers and the
+`rtl` check's random runs no longer had a fault under them and the recorded
+setup slack was the previous pass's. With those rows taken out, the recording
+run on the same database ended `SIGNOFF PASS spc: 27 passed`. The
+stage-balance script still fails, so the design is not signed off.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model (`make model`), the full RTL at
-`SPURS` = 3 and its freeze, the self-checking bench with ten runs
-bit-exact against the model, coverage and mutants, the four-state reset check
-on the RTL and the final netlist, the constraints of both modes, and the flow
-from synthesis to GDS with its floorplan, pin order (`flow/sample_pins.txt`),
-power grid, scan, cloning, clock tree with the SRAMs on the register tree,
-routing and hand-off views. Setup, hold, slew, routing, IR drop, DRC and LVS
-pass on the routed design. The design is flat, so flat timing across a
-hierarchy has nothing to judge.
+Closed: the specification, the integration notes, the reference model
+(`make model`), the full RTL at `SPURS` = 3 and its freeze, the self-checking
+bench with eleven runs bit-exact against the model, coverage and mutants, the
+four-state reset check on the RTL and the final netlist, the constraints of
+both modes, and the flow from synthesis through the ECO stage to GDS with its
+floorplan, pin order (`flow/sample_pins.txt`), power grid, scan, cloning,
+clock tree with the SRAMs on the register tree, routing and hand-off views.
+Every check of `signoff` passes on the ECO's database of 89925b3, and so do
+all own checks but stage balance. The placed goal of -45 ps is met at
+2329352. The design is flat, so flat timing across a hierarchy has nothing to
+judge.
 
 Open, each with its row in `signoff/pending`:
 
-- `scan_in[4]` and `scan_in[5]` reach their gates with no port buffer. The
-  scan hook places one at every `scan_in` since 83bf768, which has not been
-  routed.
-- The `rtl` check's random runs differ from the RTL at two history SRAMs'
-  write data in cycle 0 only, before any clock edge, while its proof matched
-  every output, register and macro input. The row's reason starts with
-  `tool:`, and no own check stands in for it yet.
-- Stage `entry` uses 524.9 ps of the 533.4 ps floor, and one register of the
-  tracker drives 17 loads. Both are the project's own checks.
-- Placed WNS at SS moves between -14.7 and -87.9 ps across placements of equal
-  logic, so the -45 ps goal is not met reliably (`runs/seed_select.rst`). The
-  repair after the tree reaches positive slack on each.
-- The ECO stage (`make eco`) is left out of `make signoff`. It now routes
-  the whole block again along the kept guides. On this pass's database it
-  ended with no marker, and sign-off's slack check alone read +19.3 ps of
-  setup and +17.1 ps of hold on its result; the other checks were not run
-  there (`runs/second_pass.rst`).
+- Stage `entry` uses 508.8 ps of the 533.4 ps floor on the routed design. It
+  holds only the select of the slot's coupling, and the determinant's work
+  fills about 1.2 of the two stages that the frozen gain latency gives it.
+  Moving the select into the determinant stage made that stage miss setup at
+  placement (`runs/placed_goal.rst`).
+
+Also open:
+
+- The commits after 89925b3 (the D trees of cloned registers, the
+  reciprocal's carry row and the `+test=reciprocal` run) have been placed,
+  benched and drawn for mutants, but not routed or signed off.
+- The placed goal is met by one placement of the final netlist. Earlier
+  netlists moved their worst slack by up to 40 ps between placements.
 - The placed count is about twice the plan's estimate of 50,000, and no value
   of `SPURS` comes near it (`runs/size_choice.rst`).
-- The reciprocal's result select (985ede0) and the scan input buffers
-  (83bf768) came after the run and have been placed but not routed.
 
 The design is not signed off.
 
@@ -107,14 +110,16 @@ shows that check failing on a database with planted faults, runs the early
 sign-off on the placed database, and runs `signoff` on the lock, the design
 description, the bench, coverage and the mutants. The flow stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply. A run of `.ci/run` from a clean clone with an empty HOME took 31 minutes
-at ea8ec21, over the 20 minutes aimed at, because global placement of some
-98,000 cells takes 15 of them.
+supply. The bench, coverage and mutants run beside the flow. A run of `.ci/run`
+from a clean clone with an empty HOME took 31 minutes at 2329352, while a
+routing job shared the machine, over the 20 minutes aimed at, because global
+placement of some 98,000 cells takes 15 to 18 of them.
 
 Other targets: `make model` runs the reference model's own check, and
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make finish` and `make eco` each start from the saved database
-of the stage before. `make signoff` rebuilds every stage and runs `signoff`,
+of the stage before. `make signoff` rebuilds every stage, the ECO included,
+runs `signoff` on the ECO's database and records its figures,
 the project's own checks (`make own-checks`: stage balance, fanout and clones,
 SLVT share, clock figures, scan shift and the four-state reset check on the
 final netlist), the equivalence proofs of two mutants (`make formal`) and the
