@@ -111,9 +111,9 @@ sign-off on the placed database, and runs `signoff` on the lock, the design
 description, the bench, coverage and the mutants. The flow stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply. The bench, coverage and mutants run beside the flow. A run of `.ci/run`
-from a clean clone with an empty HOME took 31 minutes at 2329352, while a
-routing job shared the machine, over the 20 minutes aimed at, because global
-placement of some 98,000 cells takes 15 to 18 of them.
+from a clean clone with an empty HOME took 29 minutes at 7f58f7d, over the 20
+minutes aimed at, because global placement of some 98,000 cells takes 15 to 18
+of them.
 
 Other targets: `make model` runs the reference model's own check, and
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
