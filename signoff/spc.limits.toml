@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-# about 50,000 placed cells planned at SPURS = 3; synthesis settings alone move the count by half
+# planned size at SPURS = 3, corrected after trial synthesis to about 95,000 synthesized cells
 cells = 100000
 
 [limits]
@@ -67,15 +67,29 @@ output_ns = [0.0, 0.890]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# sustained workload: two samples out per cycle, fixed latencies
+# sustained workload: two samples out per cycle
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
 
+# latencies frozen with the RTL: 4 cycles (bound 4) and 18 cycles (bound 23)
 [[goal]]
 figure = "bench_sample_latency_cycles"
+min = 4
 max = 4
 
 [[goal]]
 figure = "bench_gain_latency_cycles"
-max = 23
+min = 18
+max = 18
+
+# outline frozen with the RTL: 161.892 x 225.720 um die, long side east
+[[goal]]
+figure = "die_area_um2"
+max = 36543.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.35
+max = 1.45
