@@ -50,17 +50,16 @@ module spc_tracker_solve #(
     logic                  step_clock;
     logic                  moved_clock;
 
-    logic [31:0]           slot_coupling;
     logic [15:0]           next_one;
     logic [15:0]           next_two;
     logic [15:0]           next_negative;
-    logic [15:0]           slot_one;
-    logic [15:0]           slot_two;
-    logic [15:0]           slot_negative;
     logic [16*31-1:0]      determinant_rows;
     logic [1:0]            determinant_last_negative;
     logic [1:0]            determinant_negative_count;
     logic [30:0]           determinant_negative_row;
+    logic [18*31-1:0]      entry_rows;
+    logic [12*31-1:0]      next_rows;
+    logic [12*31-1:0]      slot_rows;
     logic [31:0]           numerator_coupling_3;
     logic [47:0]           own_sum_3;
     logic [47:0]           other_sum_3;
@@ -242,32 +241,22 @@ module spc_tracker_solve #(
         end
     end
 
-    // The determinant's multiplier digits are encoded in the entry stage, whose select
-    // alone would leave it under the stage floor. Every digit is negated, so the squares
-    // of cf come out negative and det comes out of the add.
-    for (genvar term = 0; term < 2; term++) begin : g_determinant_digits
+    // The determinant's booth rows and its first level of counters are formed in the
+    // entry stage, whose select alone would leave it under the stage floor. Every digit
+    // is negated, so the squares of cf come out negative and det comes out of the add.
+    for (genvar term = 0; term < 2; term++) begin : g_determinant_rows
         spc_booth_encoder #(.WIDTH(16), .NEGATE(1'b1)) u_encoder (
             .value    (next_coupling[term*16 +: 16]),
             .one      (next_one[term*8 +: 8]),
             .two      (next_two[term*8 +: 8]),
             .negative (next_negative[term*8 +: 8])
         );
-    end
 
-    always_ff @(posedge entry_clock) begin
-        slot_coupling <= next_coupling;
-        slot_one <= next_one;
-        slot_two <= next_two;
-        slot_negative <= next_negative;
-    end
-
-    // determinant
-    for (genvar term = 0; term < 2; term++) begin : g_determinant_rows
         spc_booth_rows #(.WIDTH(16), .DIGITS(8), .ROW_WIDTH(31)) u_rows (
-            .multiplicand  (slot_coupling[term*16 +: 16]),
-            .one           (slot_one[term*8 +: 8]),
-            .two           (slot_two[term*8 +: 8]),
-            .negative      (slot_negative[term*8 +: 8]),
+            .multiplicand  (next_coupling[term*16 +: 16]),
+            .one           (next_one[term*8 +: 8]),
+            .two           (next_two[term*8 +: 8]),
+            .negative      (next_negative[term*8 +: 8]),
             .rows          (determinant_rows[term*8*31 +: 8*31]),
             .last_negative (determinant_last_negative[term])
         );
@@ -275,9 +264,26 @@ module spc_tracker_solve #(
 
     assign determinant_negative_count = 2'(determinant_last_negative[0]) + 2'(determinant_last_negative[1]);
     assign determinant_negative_row = 31'(determinant_negative_count) << 14;
+    assign entry_rows = {determinant_negative_row, DETERMINANT_CONSTANT, determinant_rows};
 
-    spc_compressor #(.ROWS(19), .WIDTH(31)) u_determinant (
-        .rows  ({31'd0, determinant_negative_row, DETERMINANT_CONSTANT, determinant_rows}),
+    // first counter level, eighteen rows to twelve
+    for (genvar group = 0; group < 6; group++) begin : g_entry_counters
+        spc_carry_save_adder #(.WIDTH(31)) u_adder (
+            .first  (entry_rows[(3*group)*31 +: 31]),
+            .second (entry_rows[(3*group+1)*31 +: 31]),
+            .third  (entry_rows[(3*group+2)*31 +: 31]),
+            .sum    (next_rows[(2*group)*31 +: 31]),
+            .carry  (next_rows[(2*group+1)*31 +: 31])
+        );
+    end
+
+    always_ff @(posedge entry_clock) begin
+        slot_rows <= next_rows;
+    end
+
+    // determinant
+    spc_compressor #(.ROWS(12), .WIDTH(31)) u_determinant (
+        .rows  (slot_rows),
         .sum   (determinant_sum),
         .carry (determinant_carry)
     );
