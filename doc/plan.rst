@@ -475,6 +475,11 @@ core                              159.732 x 223.560 um, 54.5% at floorplan
 macro columns                     131.76 um of the west edge, 22 um channel
 ================================  =========================================
 
+The first estimate of the block's size was about 50,000 placed cells. Trial
+synthesis corrected the planned size to about 95,000 synthesized cells at
+``SPURS`` = 3, and ``runs/size_choice.rst`` records how the spur count was
+chosen at that size.
+
 RTL freeze
 ~~~~~~~~~~
 
