@@ -74,8 +74,9 @@ eco:
 	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.odb $(BUILD)/final.odb
 	ln -sf results/asap7/spc/$(ECO_VARIANT)/6_final.gds $(BUILD)/final.gds
 
-# Every stage again from synthesis and the ECO, then the sign-off and the
-# project's own checks, all on the ECO's database.
+# Every stage again from synthesis and the ECO, then the hand-off views, the
+# sign-off and the project's own checks, all on the ECO's database. The views
+# come before the sign-off, which holds the committed ones equal to them.
 signoff:
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -85,10 +86,11 @@ signoff:
 	$(MAKE) route
 	$(MAKE) finish
 	$(MAKE) eco
-	signoff run signoff/spc.toml -j $(THREADS) --record; status=$$?; \
+	status=0; \
+		$(MAKE) handoff || status=1; \
+		signoff run signoff/spc.toml -j $(THREADS) --record || status=1; \
 		$(MAKE) own-checks SPEF_SLOW=$(ECO_RESULTS)/6_final.spef SPEF_FAST=$(ECO_RESULTS)/6_final.spef || status=1; \
-		$(MAKE) formal || status=1; \
-		$(MAKE) handoff || status=1; exit $$status
+		$(MAKE) formal || status=1; exit $$status
 
 # hand-off views of the final database, each corner's timing view in a
 # session of its own and from constraints without driving cells, which the
