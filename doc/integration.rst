@@ -59,31 +59,58 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
-database that ``FINAL_DB`` names, and ``make signoff`` ends with it. That
-database is the result of the ECO stage.
+database that ``FINAL_DB`` names, which is the result of the ECO stage.
+``make signoff`` runs it right after the ECO stage and before the sign-off.
+The abstract and the two Liberty views are also committed in ``views/``. The
+sign-off holds those copies equal to the ones that its run has just built,
+with Liberty figures allowed to differ by 1% or 0.5 ps, so the committed views
+are always those of the signed-off database. The copies in ``views/`` now are
+those of 89925b3.
 
-=====================  =======================  ===============================================
-file                   corner                   made by ``make handoff``, and use
-=====================  =======================  ===============================================
-``spc.lef``            none                     abstract of the final database, every layer
-                                                that the macro uses blocked over its outline,
-                                                for placement and routing of the top
-``6_final.gds``        none                     copy of the flow's GDS, for the chip's GDS,
-                                                DRC and LVS
-``spc.v``              none                     netlist of the final database, for the top's
-                                                netlist, LVS and gate-level simulation
-``spc_slow.lib``       SS, 0.63 V, 100 C        timing model of the routed macro with its
-                                                extracted parasitics, for setup at the top
-``spc_fast.lib``       FF, 0.77 V, 0 C          the same at the fast corner, for hold at the top
-``6_final.spef``       both                     extracted parasitics, for flat timing of the top
-                                                with the macro's netlist
-``func.sdc``           both                     the macro's constraints in functional mode
-``shift.sdc``          both                     the macro's constraints in scan shift
-``spc_views.sdc``      both                     ``func.sdc`` without its ``set_driving_cell``
-                                                lines, from which the Liberty views are written
-``sample_pins.txt``    none                     the frozen sample pin order
-``scan_chains.txt``    none                     the scan chain list of the same run
-=====================  =======================  ===============================================
+=====================  =================  ===================================  ===================================
+file                   corner             contains                             leaves out
+=====================  =================  ===================================  ===================================
+``spc.lef``            none               the outline, the 203 signal pins     antenna figures of the pins, and
+                                          on M4 (``clk`` on M5) on their       every inner shape, since M1 to M8
+                                          edges and in the frozen order,       are blocked over the whole outline
+                                          ``VDD`` and ``VSS`` as eight M9
+                                          straps each
+``6_final.gds``        none               the full layout as merged by the     the SRAMs' layouts, since the kit's
+                                          flow, with every standard cell       SRAM macros have none, so their
+                                                                               cells are empty
+``spc.v``              none               the structural netlist of the        supply connections
+                                          final database, tap, fill and
+                                          decap cells included
+``spc_slow.lib``       SS, 0.63 V, 100 C  setup and hold of every timed input  scan shift, input slew (the
+                                          against its clock pin, clock to      constraints are single values),
+                                          output against load, the clock       power, and the paths inside the
+                                          tree's insertion delay and the pin   macro
+                                          capacitances, in functional mode
+``spc_fast.lib``       FF, 0.77 V, 0 C    the same at the fast corner          the same
+``6_final.spef``       both               extracted parasitics of every net    the SRAMs' insides
+``func.sdc``           both               constraints of functional mode
+``shift.sdc``          both               constraints of scan shift
+``spc_views.sdc``      both               ``func.sdc`` without its
+                                          ``set_driving_cell`` lines, from
+                                          which the Liberty views are written
+``sample_pins.txt``    none               the frozen sample pin order
+``scan_chains.txt``    none               the scan chain list of the same run
+=====================  =================  ===================================  ===================================
+
+The abstract blocks M1 to M8 over the whole outline, because M8 carries the
+macro's own supply mesh under the M9 pins. M9 is left free outside the
+``VDD`` and ``VSS`` straps, so the top can join them from above. Signals are
+routed on M1 to M7 only.
+
+The Liberty views are timing models of the routed macro with its extracted
+parasitics. The scan ports have no arcs, because ``scan_en`` is held low in
+functional mode, and neither have the unused address bits
+``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` or the constant response bits
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]``. No arc goes straight from an input
+to an output. No port arc passes through an SRAM, as a path search on the
+routed database of 89925b3 found, so the port figures below do not rest on
+the SRAMs' typical-only view. Arcs through the SRAMs would rest on that view
+with its 10% derate and would be estimates.
 
 The kit has one set of extraction rules, so one SPEF serves both corners. The
 corner conditions are those of the kit's libraries that the views are built
@@ -93,11 +120,12 @@ Each Liberty view is written in an OpenROAD session of its own, with only its
 corner loaded. With both corners loaded, the fast view takes the slow corner's
 clock-to-output, and a slow output arc in a fast view hides hold misses at the
 top. The views are written from ``spc_views.sdc``, which keeps the clocks,
-derates, loads and port budgets of functional mode but no driving cell. The timing model would otherwise count the clock port's driving
-cell into every arc, which again hides hold at the top, where the real driver
-is the top's own. For the same reason the clock source latency is set to zero
-before the model is written. Clocks are propagated, so the arcs include the
-macro's own clock insertion delay.
+derates, loads and port budgets of functional mode but no driving cell. The
+timing model would otherwise count the clock port's driving cell into every
+arc, which again hides hold at the top, where the real driver is the top's
+own. For the same reason the clock source latency is set to zero before the
+model is written. Clocks are propagated, so the arcs include the macro's own
+clock insertion delay.
 
 The mode constraints source the sign-off command's procedure
 ``at_mean_arrival`` to set the port budgets, so they are read where that
@@ -223,6 +251,38 @@ clock at 4,000 ps, with ``BUFx4_ASAP7_75t_L`` at every input and 10 fF at
 every output. There the sample ports, ``rst_n``, ``scan_en`` and chains 0 to
 6 are on ``clk``, and the AXI ports, ``aresetn`` and chain 7 on ``aclk``.
 
+Port timing of the views
+------------------------
+
+The table gives the port figures of the two Liberty views of 89925b3 (run
+record Third pass: make signoff with the ECO stage). It is generated by
+``scripts/port_timing_table.py views/spc_slow.lib views/spc_fast.lib``, and is
+generated again whenever the views are replaced. Setup and hold are counted
+at the macro's clock pin and include its clock insertion delay. Each is the
+largest of the group over its ports and both edges. A negative setup means
+that the data may arrive after the edge at the pin. The clock-to-output figures run
+from the smallest to the largest of the group, with the load of the port
+budget interpolated in the view's table. All figures are in ps.
+
+=======================  =====  ======================  ==============  ==============
+ports                    clock  figure                  SS              FF
+=======================  =====  ======================  ==============  ==============
+``smp_i_*``              clk    setup                   85.4            27.5
+``smp_i_*``              clk    hold                    188.0           128.0
+``smp_o_*``              clk    clock to output, 4 fF   421.5 to 501.3  255.3 to 294.8
+``rst_n``                clk    setup                   3.6             -26.2
+``rst_n``                clk    hold                    163.7           116.8
+``rst_n``                aclk   setup                   -107.2          -82.0
+``rst_n``                aclk   hold                    163.5           117.8
+``aresetn``, AXI inputs  aclk   setup                   113.7           26.9
+``aresetn``, AXI inputs  aclk   hold                    250.4           162.4
+AXI outputs              aclk   clock to output, 10 fF  488.7 to 572.1  290.4 to 327.9
+=======================  =====  ======================  ==============  ==============
+
+No arc of this table passes through an SRAM, so none of its figures rests on
+the SRAMs' typical-only view. ``rst_n`` has arcs against both clocks, because
+the AXI ready signals take it straight from the port.
+
 Register port
 -------------
 
@@ -256,7 +316,8 @@ and an M8 and M9 mesh. The SRAMs' M4 supply pins are joined from M5.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only, and over the
 macro they are reserved for its supply, so the top routes no signal across
-it. The abstract blocks every layer over the outline.
+it. The abstract blocks M1 to M8 over the outline and leaves M9 to the supply
+pins.
 
 The static drop is limited to 2% of the supply on each rail, with each SRAM
 taken as 3 mW. The macro's own drop, from its M9 pins to its cells, is part of
