@@ -119,12 +119,14 @@ Other targets: `make model` runs the reference model's own check, and
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make finish` and `make eco` each start from the saved database
 of the stage before. `make signoff` rebuilds every stage, the ECO included,
-runs `signoff` on the ECO's database and records its figures,
-the project's own checks (`make own-checks`: stage balance, fanout and clones,
-SLVT share, clock figures, scan shift and the four-state reset check on the
-final netlist), the equivalence proofs of two mutants (`make formal`) and the
-hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF,
-constraints, pin order and scan chains). `make own-checks-fails` shows each own
+builds the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, constraints, pin order and scan chains), runs `signoff` on the
+ECO's database and records its figures, and then runs the project's own checks
+(`make own-checks`: stage balance, fanout and clones, SLVT share, clock
+figures, scan shift and the four-state reset check on the final netlist) and
+the equivalence proofs of two mutants (`make formal`). The LEF and Liberty
+views are committed in `views/`, and the sign-off holds them equal to the ones
+just built. `make own-checks-fails` shows each own
 check failing on planted faults, and `make images` draws the pictures in
 `runs/`.
 
