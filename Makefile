@@ -20,8 +20,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts grt route finish eco signoff signoff-timing model \
-	check-floorplan check-floorplan-fails check-flow-fails paths images early ci clean \
+.PHONY: all synth floorplan place gp cts grt route finish eco signoff signoff-timing model \
+	check-floorplan check-floorplan-fails check-flow-fails check-grid paths images early ci clean \
 	own-checks own-checks-fails check-stages check-fanout check-vt check-clocks check-scan \
 	check-reset-netlist final-netlist formal handoff
 
@@ -42,6 +42,15 @@ place:
 	test -f $(RESULTS)/2_floorplan.odb || $(MAKE) floorplan
 	$(ORFS) do-place
 	ln -sf results/asap7/spc/$(VARIANT)/3_place.odb $(BUILD)/placed.odb
+
+# CI places only globally. Global placement leaves the cells that it adds off
+# the supply nets and off the rows, so the checks of the placed design read a
+# copy with both mended, as detailed placement and its hook would.
+gp:
+	test -f $(RESULTS)/2_floorplan.odb || $(MAKE) floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	FLOW_DIR=$(CURDIR)/flow SPURS=$(SPURS) GLOBAL_DB=$(RESULTS)/3_3_place_gp.odb LEGAL_DB=$(RESULTS)/3_3_place_legal.odb \
+		openroad -no_init -no_splash -exit flow/legalize.tcl
 
 cts:
 	test -f $(RESULTS)/3_place.odb || $(MAKE) place
@@ -117,15 +126,17 @@ model:
 	model/run_model.sh
 
 # floorplan and scan targets on the placed design
+PLACED ?= 3_place
+PLACED_DB = $(RESULTS)/$(PLACED).odb
 CHECK = FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb SPURS=$(SPURS) \
 	openroad -no_init -no_splash -exit -threads 8 scripts/check_floorplan.tcl
 
 check-floorplan:
-	PLACED_DB=$(RESULTS)/3_place.odb $(CHECK)
+	PLACED_DB=$(PLACED_DB) $(CHECK)
 
 # the check must fail on a placed design with planted faults
 check-floorplan-fails:
-	FAULTS_IN=$(RESULTS)/3_place.odb FAULTS_OUT=$(BUILD)/floorplan_faults.odb \
+	FAULTS_IN=$(PLACED_DB) FAULTS_OUT=$(BUILD)/floorplan_faults.odb \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl
 	if PLACED_DB=$(BUILD)/floorplan_faults.odb $(CHECK) > $(BUILD)/floorplan_faults.log 2>&1; then \
 		echo "check_floorplan passed a design with faults"; exit 1; fi
@@ -135,7 +146,11 @@ check-floorplan-fails:
 
 # the flow's own checks must stop on planted faults
 check-flow-fails:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/flow_check_faults.tcl PROJECT_CASES=$(CURDIR)/tests/cases
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/flow_check_faults.tcl PROJECT_CASES=$(CURDIR)/tests/cases \
+		PLACED=$(PLACED)
+
+check-grid:
+	PLACED_DB=$(PLACED_DB) openroad -no_init -no_splash -exit scripts/check_grid.tcl
 
 # the project's own checks on the routed database, with extracted parasitics
 # when a SPEF is given for each corner
@@ -218,14 +233,16 @@ images:
 		--layout runs/placed_layout.png --congestion runs/placed_congestion.png
 
 early:
-	signoff run signoff/spc.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/spc.toml --early $(PLACED_DB)
 
-# The bench, coverage and mutants need no layout, so they run beside the flow.
+# The bench, coverage and mutants need no layout, so they run beside the flow,
+# and the checks of the placed design run beside each other.
 ci:
 	mkdir -p build
 	signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_rtl \
 		> build/signoff_rtl.log 2>&1 & checks=$$!; \
-		$(MAKE) place check-floorplan check-floorplan-fails check-flow-fails early; status=$$?; \
+		$(MAKE) gp && $(MAKE) -j 5 --output-sync PLACED=3_3_place_legal \
+			check-floorplan check-floorplan-fails check-flow-fails check-grid early; status=$$?; \
 		wait $$checks || status=1; cat build/signoff_rtl.log; exit $$status
 
 # The sign-off leaves mutants 102 and 106 undecided. These proofs show both

@@ -2,7 +2,7 @@
 # matches nothing, an input without a delay, a macro outside the core and a
 # cell without its supply.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(PLACED).odb 2_floorplan.sdc
 source $::env(FLOW_DIR)/geometry.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set missed 0
