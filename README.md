@@ -104,16 +104,42 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It synthesizes and places the design (about 25 minutes on 8 threads), holds the
-placed database to the floorplan and scan targets with `scripts/check_floorplan.tcl`,
-shows that check failing on a database with planted faults, runs the early
-sign-off on the placed database, and runs `signoff` on the lock, the design
-description, the bench, coverage and the mutants. The flow stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply. The bench, coverage and mutants run beside the flow. A run of `.ci/run`
-from a clean clone with an empty HOME took 29 minutes at 7f58f7d, over the 20
-minutes aimed at, because global placement of some 98,000 cells takes 15 to 18
-of them.
+It synthesizes, floorplans and places the design globally on 8 threads
+(`make gp`), and stops there, since resizing and detailed placement add nothing
+that CI checks. The flow stops on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply. Global placement
+leaves the cells that it adds off the supply nets and off the rows, so
+`flow/legalize.tcl` joins a copy of its database to the supplies, stops on a
+supply pin left open, and legalizes the copy. Five checks then read that copy
+side by side. `scripts/check_floorplan.tcl` holds it to the floorplan and scan
+targets, the same check is shown failing on a copy with planted faults, the
+flow's own checks are shown stopping on theirs (`tests/cases/flow_check_faults.tcl`),
+`scripts/check_grid.tcl` finds every cell on the supply grid, and the early
+sign-off runs on it. The early sign-off also passes on the globally placed
+database itself, but judges the taps there only for the cells that already lie
+on a row. Beside the flow, `signoff` runs on the lock, the design description,
+the bench, coverage and the mutants.
+
+A run of `.ci/run` from a clean clone with an empty HOME took 20.0 minutes at
+4a0080f, against 28.8 minutes at 7f58f7d, when CI still ran `make place`. The
+minutes of each step, from the flow's logs of those two runs, are below. The
+sign-off of the RTL ends during synthesis in both, so it adds nothing to the
+total. Global placement is the largest share. Across eight earlier runs of
+`.ci/run` it took 14.3 to 18.8 minutes, so a run may still go past the 20
+minutes aimed at.
+
+| Step | 7f58f7d, `make place` | 4a0080f, `make gp` |
+|---|---|---|
+| synthesis | 4.4 | 4.3 |
+| floorplan, scan flops, macros, taps, supply grid | 1.8 | 1.6 |
+| global placement without pins, pin placement | 0.3 | 0.3 |
+| global placement, cloning, scan stitching | 14.4 | 12.7 |
+| resizing | 2.3 | not run |
+| detailed placement and its checks | 3.5 | not run |
+| supplies and legalized copy | not run | 0.1 |
+| checks of the placed design, early sign-off | 2.0, one after another | 1.1, side by side |
+| sign-off of the RTL, beside the flow | 4.0 | 3.8 |
+| `.ci/run` in all | 28.8 | 20.0 |
 
 Other targets: `make model` runs the reference model's own check, and
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
