@@ -79,10 +79,12 @@ puts "$changed nets changed by the ECO"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The detailed router re-routes every net of a database read from disk, and
-# with the old wires kept it held 38 GB at a fifth of its first pass. Every
-# signal wire is therefore destroyed, and the block is routed again along the
+# Every signal wire is destroyed, and the block is routed again along the
 # guides, which the incremental global route has updated for changed nets.
+# The router keeps old wires for its first three passes but still loads them
+# into every tile, and it ran out of memory at 25 GB early in the first pass.
+# Held as special nets instead, they left an M2 short against a changed net and
+# stopped the write-back with DRT-0300.
 if {$changed > 0} {
   foreach net [$::block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
