@@ -5,6 +5,18 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
 set_propagated_clock [all_clocks]
 
+# The nets of a register's D tree carry the names of their buffers, and the
+# SPEF reader takes NAME:N on such a net for a pin of the buffer, so the net
+# lost its parasitics. Each net that shares its name with a cell is renamed.
+set renamed 0
+foreach net [$::block getNets] {
+  if {[$::block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from their cells"
+
 # each signal net's pins, with the master, place and orientation of their cells
 proc net_pins {} {
   set pins [dict create]
