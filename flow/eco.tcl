@@ -60,6 +60,11 @@ unset_dont_use [get_lib_cells {*/HB*}]
 repair_design_helper
 repair_timing_helper -skip_buffer_removal -skip_gate_cloning
 
+# Hold repair can put a small delay buffer in front of a tree of register
+# copies, whose slew then broke the limit once routed. The slew is repaired
+# again after it.
+repair_design_helper
+
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized. Left free, untouched cells moved by up to 3.1 um, and the
 # detailed route then counted over a million markers against the old wires.
