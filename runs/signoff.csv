@@ -3,15 +3,16 @@ spc,bench_cycles,10421
 spc,bench_gain_latency_cycles,18
 spc,bench_sample_latency_cycles,4
 spc,bench_samples_per_cycle,2
-spc,cell_area_um2,13968.8
+spc,cell_area_um2,14254.3
 spc,core_area_um2,35709.7
 spc,die_area_um2,36542.3
+spc,die_aspect,1.39426
 spc,excepted_endpoints,0
 spc,exceptions,2
-spc,hold_slack_ns,0.010915
+spc,hold_slack_ns,0.013259
 spc,period_ns,0.889
-spc,power_mw,83.6675
-spc,setup_slack_ns,0.028976
-spc,synth_cells,93311
-spc,timed_endpoints,38096
-spc,wire_length_um,573481
+spc,power_mw,83.8025
+spc,setup_slack_ns,0.024834
+spc,synth_cells,95785
+spc,timed_endpoints,39006
+spc,wire_length_um,591152

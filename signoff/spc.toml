@@ -25,6 +25,19 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# committed hand-off views, written again by make handoff
+[[rebuilt]]
+committed = "views/spc.lef"
+built = "build/handoff/spc.lef"
+
+[[rebuilt]]
+committed = "views/spc_slow.lib"
+built = "build/handoff/spc_slow.lib"
+
+[[rebuilt]]
+committed = "views/spc_fast.lib"
+built = "build/handoff/spc_fast.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
