@@ -64,8 +64,8 @@ database that ``FINAL_DB`` names, which is the result of the ECO stage.
 The abstract and the two Liberty views are also committed in ``views/``. The
 sign-off holds those copies equal to the ones that its run has just built,
 with Liberty figures allowed to differ by 1% or 0.5 ps, so the committed views
-are always those of the signed-off database. The copies in ``views/`` now are
-those of 89925b3.
+are always those of the database that the run signs off. The copies in
+``views/`` now are those of bf01f70.
 
 =====================  =================  ===================================  ===================================
 file                   corner             contains                             leaves out
@@ -156,22 +156,22 @@ variation on cells and nets.
 The insertion delays of the macro's trees are the late arrivals of the rising
 edge at every flop and SRAM clock pin, read with the functional constraints,
 which drive each clock pin from a ``BUFx4_ASAP7_75t_L``. They were measured
-with ``make own-checks`` on the ECO's database of ``make signoff`` at 89925b3
-with its extracted parasitics (run record Third pass: make signoff with the
-ECO stage, section Own checks):
+with ``make own-checks`` on the ECO's database of ``make signoff`` at bf01f70
+with its extracted parasitics (run record Fourth pass: stage entry and make
+signoff of bf01f70):
 
 =========  ===============  ===============
 clock      SS               FF
 =========  ===============  ===============
-``clk``    314.9 to 422.8   196.1 to 259.8
-``aclk``   373.6 to 389.4   229.4 to 242.8
+``clk``    291.8 to 395.1   182.6 to 241.3
+``aclk``   372.6 to 382.2   226.8 to 237.4
 =========  ===============  ===============
 
 All figures are in ps. Arrivals at the seven SRAM clock pins rest on the
 SRAMs' typical-only view, so where one of them sets an end of a ``clk`` range,
 that end is an estimate. At the same run the sign-off read the registers on
-port paths within 16.2 ps of their clock's mean arrival and a clock-pin slew
-of at most 54.9 ps, and passed both. The Liberty views carry this insertion in their
+port paths within 22.0 ps of their clock's mean arrival and a clock-pin slew
+of at most 37.2 ps, and passed both. The Liberty views carry this insertion in their
 arcs. The top's registers on paths to and from the macro's ports are balanced
 against the mean arrival at the macro's registers, because the port budgets
 below are counted from there.
@@ -323,10 +323,10 @@ The static drop is limited to 2% of the supply on each rail, with each SRAM
 taken as 3 mW. The macro's own drop, from its M9 pins to its cells, is part of
 that limit. In the chip the drop of the top's grid down to the macro's pins
 adds to the macro's own, so the limit is shared out between the levels. The
-sign-off of 89925b3 read 1.54% on ``VDD`` and 1.23% on ``VSS`` inside the
+sign-off of bf01f70 read 1.34% on ``VDD`` and 1.26% on ``VSS`` inside the
 macro. The power behind those figures includes the SRAMs at their typical-only
 view, so they are estimates. If the chip is held to 2% per rail, the top's
-grid may therefore drop at most about 0.46% on ``VDD`` at the macro's pins.
+grid may therefore drop at most about 0.66% on ``VDD`` at the macro's pins.
 
 Test
 ----
@@ -336,8 +336,8 @@ are on ``clk`` and chain 7 on ``aclk``, so no chain mixes clocks. The chains
 are stitched by location after global placement, so their order changes with
 every run, and the chain list must come from the same run as the netlist.
 ``scan_chains.txt`` has one line for each flop, with the chain number and the
-instance name, in shift order from ``scan_in`` to ``scan_out``. At 89925b3 the
-``clk`` chains held 1,272 to 1,273 flops each and chain 7 held 92.
+instance name, in shift order from ``scan_in`` to ``scan_out``. At bf01f70 the
+``clk`` chains held 1,305 to 1,306 flops each and chain 7 held 92.
 
 ``scan_en`` high selects scan shift, which is timed at 250 MHz with both
 clocks at 4,000 ps and their edges aligned. ``scan_en`` also drives the test
@@ -346,33 +346,34 @@ functional mode the top must hold ``scan_en`` low. Each ``scan_in`` and each
 ``scan_out`` passes a port buffer and an AND gate on ``scan_en``, so
 ``scan_out`` is low whenever ``scan_en`` is low. The kit's scan flop has only an inverted output, so every flop of a chain
 inverts the bit that it passes on. Only the functional and scan shift modes
-are constrained. A shift simulation on the final netlist of 89925b3 passed all
+are constrained. A shift simulation on the final netlist of bf01f70 passed all
 eight chains.
 
 Measured figures
 ----------------
 
-Unless a row says otherwise, the figures come from ``make signoff`` in a clean
-clone of 89925b3, which signs off the database of its ECO stage (run record
-Third pass: make signoff with the ECO stage). Every timing figure that touches
+Unless a row says otherwise, the figures come from ``make signoff`` of
+bf01f70, which signs off the database of its ECO stage (run record Fourth pass:
+stage entry and make signoff of bf01f70). Every timing figure that touches
 an SRAM rests on the SRAMs' typical-only view with a 10% derate, so it is an
 estimate.
 
 =======================================  ==========================================  ======================
 figure                                   value                                       made by
 =======================================  ==========================================  ======================
-setup at SS, routed and extracted        +29.0 ps (estimate, SRAM write data)        ``signoff``
-hold at FF, both modes                   +10.9 ps                                    ``signoff``
-port registers from the mean arrival     16.2 ps                                     ``signoff``
-clock-pin slew                           54.9 ps                                     ``signoff``
-static drop                              1.54% VDD, 1.23% VSS (estimate)             ``signoff``
-power, workload at TT                    83.7 mW (estimate)                          ``signoff``
+setup at SS, routed and extracted        +24.8 ps (estimate, context SRAM)           ``signoff``
+hold at FF, both modes                   +13.3 ps                                    ``signoff``
+port registers from the mean arrival     22.0 ps                                     ``signoff``
+clock-pin slew                           37.2 ps                                     ``signoff``
+signal slew at SS                        fail, 331.3 ps at four pins against 320     ``signoff``
+static drop                              1.34% VDD, 1.26% VSS (estimate)             ``signoff``
+power, workload at TT                    83.8 mW (estimate)                          ``signoff``
 DRC and LVS                              pass                                        ``signoff``
 signal layers                            M1 to M7, no router marker                  ``signoff``
-routed logic cells, without taps, fill   100,739                                     ``make own-checks``
+routed logic cells, without taps, fill   102,796                                     ``make own-checks``
 and decaps
-utilization of the core, routed          59.1%                                       ``make own-checks``
-SLVT share                               5.7%                                        ``make own-checks``
+utilization of the core, routed          59.9%                                       ``make own-checks``
+SLVT share                               6.3%                                        ``make own-checks``
 scan shift, every chain                  8 of 8                                      ``make own-checks``
 throughput and latencies                 2 samples a cycle, 4 and 18 cycles          bench workload run
 =======================================  ==========================================  ======================
@@ -380,16 +381,15 @@ throughput and latencies                 2 samples a cycle, 4 and 18 cycles     
 What is not signed off
 ----------------------
 
-The macro is not signed off. Every check of the sign-off command passes on the
-ECO's database of 89925b3, and its recording run ended ``SIGNOFF PASS``. These
-items stand open:
+The macro is not signed off. On the ECO's database of bf01f70 every check of
+the sign-off command passed but the slew at SS, and every own check passed.
+These items stand open:
 
-- Stage ``entry`` uses 508.8 ps of the 533.4 ps that every datapath stage must
-  use, read by the project's own check on the routed database.
-- The commits after 89925b3 (the D trees of cloned registers, the
-  reciprocal's carry row and a further bench run) have been placed but not
-  routed, so the views of 89925b3 are not those of the final RTL.
-- The placed cell count is about twice the plan's estimate of 50,000.
+- Four D pins of the copies of ``gain_now[19]`` read a slew of 331.3 ps
+  against 320 ps, behind a delay cell that the ECO took as a repeater. The
+  ECO of 5fc7fd5 keeps those cells for hold repair, but it has not been
+  routed.
+- The placed cell count is about twice the plan's first estimate of 50,000.
 
 No top-level timing, power-grid or DRC run with these views has been made in
 this repository.

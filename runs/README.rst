@@ -55,6 +55,11 @@ third_pass (89925b3)       4_cts           +26.2     0.0         +10.3    0.0993
 third_pass (89925b3)       5_1_grt         +7.1      0.0         +20.0    0         n/a    21,071
 third_pass (89925b3)       6_final         -10.0     -10.0       +10.2    0         0      21,071
 third_pass (89925b3)       6_0_eco         +29.0     0.0         +10.9    0         0      21,095
+fourth_pass (bf01f70)      3_place         -43.9     -291.9      -12.5    0.0987    n/a    20,386
+fourth_pass (bf01f70)      4_cts           +27.7     0.0         +10.1    0.0987    n/a    20,716
+fourth_pass (bf01f70)      5_1_grt         +30.1     0.0         +20.0    0         n/a    21,350
+fourth_pass (bf01f70)      6_final         +5.0      0.0         +5.1     0         0      21,350
+fourth_pass (bf01f70)      6_0_eco         +24.8     0.0         +13.3    0         0      21,380
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -85,6 +90,10 @@ Records:
 - ``third_pass.rst``: ``make signoff`` with the ECO stage from a clean clone
   of 89925b3, and the register clones behind the ``rtl`` check's random
   differences.
+- ``fourth_pass.rst``: the entry stage re-cut, ``make signoff`` of bf01f70,
+  the name clash of the D trees' nets, the slew miss of the ECO's repeaters,
+  the global-route margin of the third pass, the clock tree's spread and the
+  tries at routing only the ECO's nets.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 - ``switch_take.rst``: the reset register, the switch take and the window
   steps, placed again after each change.
