@@ -11,8 +11,8 @@ a 562.5 MHz clock.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is the finished layout of `make signoff` at 89925b3 after its ECO
-stage (`runs/third_pass.rst`): the two mirrored macro columns on the west side
+The picture is the finished layout of `make signoff` at bf01f70 after its ECO
+stage (`runs/fourth_pass.rst`): the two mirrored macro columns on the west side
 with their channel, the history column in the centre, and the M9 supply straps.
 
 The specification is `doc/plan.rst`, the ports, registers and memory map are in
@@ -24,45 +24,44 @@ latency of 4 cycles, a gain latency of 18 cycles and a die of
 
 ## Targets and results
 
-Unless the row says otherwise, the figures come from one `make signoff` in a
-clean clone of 89925b3 (`runs/third_pass.rst`), which signs off the database of
-its ECO stage, and from the sign-off of that database recorded in
-`runs/signoff.csv`.
+Unless the row says otherwise, the figures come from `make signoff` of
+bf01f70 (`runs/fourth_pass.rst`), which signs off the database of its ECO
+stage, and from the sign-off of that database recorded in `runs/signoff.csv`.
+That run went to GDS in a clean clone, and its ECO stage and every step after
+it ran again on the same finished database in a second clean clone of
+bf01f70, after the ECO had been mended for a name clash.
 
 | target | bound | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, 89925b3 |
-| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 89925b3 |
-| bin dump to synthesizer | at most 23 cycles | 18 | bench `+test=workload`, 89925b3 |
-| bench against the reference model | every run passes | 14 of 14 bench items on RTL, 20 of 20 gate-level runs (89925b3); 15 of 15 with `+test=reciprocal` (2329352) | `signoff` |
-| coverage of lines and branches | 90% | 99.51% and 99.45% | `signoff`, 89925b3 |
-| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (102 and 106 proved equivalent by `make formal`), the same at 2329352 | `signoff`, 89925b3 |
-| core clock at SS, placed | WNS no worse than -45 ps | -32.0 ps | `make place`, 2329352, `runs/placed_goal.rst` |
-| setup at SS, routed, extracted | 0 | +29.0 ps (estimate, SRAM write data) | `signoff`, 89925b3 |
-| hold at FF, routed, extracted | 0 | +10.9 ps in both modes | `signoff`, 89925b3 |
-| slew, capacitance | Liberty limits | no miss | `signoff`, 89925b3 |
-| clock-pin slew, port register skew | `signoff` clocks | pass, 54.9 ps and 16.2 ps | `signoff`, 89925b3 |
-| signal layers | M1 to M7 | pass, no router marker | `signoff`, 89925b3 |
-| static IR drop, SRAMs at 3 mW | 2% per rail | 1.54% VDD, 1.23% VSS | `signoff`, 89925b3 |
-| power, workload at 1.125 GHz | none | 83.7 mW at TT (estimate, typical-only SRAM view) | `signoff`, 89925b3 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, 89925b3 |
-| stage balance | 60% of the period on every datapath stage | fail, `entry` 508.8 ps against 533.4 ps | `make own-checks`, final SPEF, 89925b3 |
-| fanout with clones | 16 loads through buffers | pass, at most 16; 1,931 clones keep scan and reset | `make own-checks`, 89925b3 |
-| SLVT share | at most 32% | 5.7% | `make own-checks`, 89925b3 |
-| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, 89925b3 |
-| utilization | 54% at the floorplan | 54.1% at the floorplan (CI), 59.1% routed (89925b3) | `make ci`, `make own-checks` |
-| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.39) | `flow/config.mk`, 5ddd2df |
-| placed cells | about 50,000 | 100,739 logic cells routed, without taps, fill and decaps | `make own-checks`, 89925b3, `runs/size_choice.rst` |
+| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, bf01f70 |
+| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, bf01f70 |
+| bin dump to synthesizer | 18 cycles, bound 23 | 18 | bench `+test=workload`, bf01f70 |
+| bench against the reference model | every run passes | 15 of 15 bench items on RTL, 22 of 22 gate-level runs | `signoff`, bf01f70 |
+| coverage of lines and branches | 90% | 99.51% and 99.45% | `signoff`, bf01f70 |
+| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (102 and 106 proved equivalent by `make formal`) | `signoff`, bf01f70 |
+| core clock at SS, placed | WNS no worse than -45 ps | -43.9 ps | `make signoff`, bf01f70 |
+| setup at SS, routed, extracted | 0 | +24.8 ps (estimate, context SRAM) | `signoff`, bf01f70 |
+| hold at FF, routed, extracted | 0 | +14.6 ps in `func`, +13.3 ps in `shift` | `signoff`, bf01f70 |
+| slew, capacitance | Liberty limits | **fail**, slew 331.3 ps against 320 ps at four pins at SS; capacitance passes | `signoff`, bf01f70 |
+| clock-pin slew, port register skew | `signoff` clocks | pass, 37.2 ps and 22.0 ps | `signoff`, bf01f70 |
+| signal layers | M1 to M7 | pass, no router marker | `signoff`, bf01f70 |
+| static IR drop, SRAMs at 3 mW | 2% per rail | 1.34% VDD, 1.26% VSS | `signoff`, bf01f70 |
+| power, workload at 1.125 GHz | none | 83.8 mW at TT (estimate, typical-only SRAM view) | `signoff`, bf01f70 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, bf01f70 |
+| hand-off views | equal to the run's | LEF and Liberty at SS and FF in `views/`; `rebuilt` passes | `signoff --release`, 1646e07 on the build of bf01f70 |
+| stage balance | 60% of the period on every datapath stage | pass, lowest `determinant` 551.6 ps and `entry` 590.9 ps | `make own-checks`, bf01f70 |
+| fanout with clones | 16 loads through buffers | pass, at most 16; 1,981 clones keep scan and reset | `make own-checks`, bf01f70 |
+| SLVT share | at most 32% | 6.3% | `make own-checks`, bf01f70 |
+| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, bf01f70 |
+| utilization | 54% at the floorplan | 54.1% at the floorplan (CI), 59.9% routed | `make ci`, `make own-checks` |
+| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, bf01f70 |
+| placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 95,785 synthesized, 102,796 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, bf01f70 |
 
 The latencies and throughput come from the bench's measurement at the ports.
 Every timing figure that touches an SRAM rests on the macros' typical-only view
 with its 10% derate, so it is an estimate. The sign-off run inside
 `make signoff` ended `SIGNOFF FAIL spc (not signed off): 26 passed; failed:
-electrical, record`, because the pending rows of the port buffers and the
-`rtl` check's random runs no longer had a fault under them and the recorded
-setup slack was the previous pass's. With those rows taken out, the recording
-run on the same database ended `SIGNOFF PASS spc: 27 passed`. The
-stage-balance script still fails, so the design is not signed off.
+electrical`, on the slew row alone, so the design is not signed off.
 
 ## What is closed and what is open
 
@@ -73,30 +72,42 @@ four-state reset check on the RTL and the final netlist, the constraints of
 both modes, and the flow from synthesis through the ECO stage to GDS with its
 floorplan, pin order (`flow/sample_pins.txt`), power grid, scan, cloning,
 clock tree with the SRAMs on the register tree, routing and hand-off views.
-Every check of `signoff` passes on the ECO's database of 89925b3, and so do
-all own checks but stage balance. The placed goal of -45 ps is met at
-2329352. The design is flat, so flat timing across a hierarchy has nothing to
-judge.
+On the ECO's database of bf01f70 every check of `signoff` passes but slew,
+and every own check passes, stage balance included since the entry stage was
+re-cut (182078f). The design is flat, so flat timing across a hierarchy has
+nothing to judge.
 
 Open, each with its row in `signoff/pending`:
 
-- Stage `entry` uses 508.8 ps of the 533.4 ps floor on the routed design. It
-  holds only the select of the slot's coupling, and the determinant's work
-  fills about 1.2 of the two stages that the frozen gain latency gives it.
-  Moving the select into the determinant stage made that stage miss setup at
-  placement (`runs/placed_goal.rst`).
+- Slew at SS, in both modes. Four D pins of the copies of `gain_now[19]` read
+  331.3 ps against 320 ps. The ECO's slew repair took an `HB1xp67` delay cell
+  as the repeater in front of their D tree. 5fc7fd5 frees the delay cells for
+  hold repair only and repairs slew again after it, but it has not been
+  routed, so `make signoff` of the current commit has not been run.
 
 Also open:
 
-- The commits after 89925b3 (the D trees of cloned registers, the
-  reciprocal's carry row and the `+test=reciprocal` run) have been placed,
-  benched and drawn for mutants, but not routed or signed off.
-- The placed goal is met by one placement of the final netlist. Earlier
-  netlists moved their worst slack by up to 40 ps between placements.
-- The placed count is about twice the plan's estimate of 50,000, and no value
-  of `SPURS` comes near it (`runs/size_choice.rst`).
+- The D trees of cloned registers name each net after its buffer, and the ECO
+  renames those nets (bf01f70). The cause in `flow/clone.tcl` stays until a
+  full pass can take the change.
+- The ECO still destroys every wire and routes the whole block, because both
+  ways of routing only its nets failed (`runs/fourth_pass.rst`).
+- The placed count is about twice the plan's first estimate of 50,000, and no
+  value of `SPURS` comes near it (`runs/size_choice.rst`).
 
 The design is not signed off.
+
+## Release 1.0
+
+Release 1.0 hands off the ECO database of bf01f70 (`runs/fourth_pass.rst`).
+Its LEF and Liberty views are committed in `views/` (1646e07), and
+`signoff run signoff/spc.toml --release` on that build, with the views of
+1646e07, ended `SIGNOFF FAIL spc (not signed off): 28 passed; failed:
+electrical`. The `rebuilt` check passed, so the committed views are those of
+the build. The release bars allow no open item, and the slew miss fails them.
+The ECO script changed after bf01f70 (5fc7fd5), so `make signoff` of the
+current commit rebuilds a different ECO database and has not been run. The
+release goes on from this best routed database, and it is not signed off.
 
 ## Testing
 
@@ -158,7 +169,12 @@ check failing on planted faults, and `make images` draws the pictures in
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and
-OpenROAD-flow-scripts with the ASAP7 platform, Yosys with the slang front end,
-OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. Only `SIGNOFF PASS`
-from `signoff run signoff/spc.toml` counts as signed off.
+The project needs the machine's `signoff` command (1.6d), which is its
+sign-off. Only `SIGNOFF PASS` from `signoff run signoff/spc.toml` counts as
+signed off. A build also uses the installed OpenROAD-flow-scripts with its
+ASAP7 platform (`FLOW_HOME`, OpenROAD 26Q2), Yosys 0.69 with the slang front
+end, Verilator 5.046, Icarus Verilog 13, SBY 0.68 with Z3 4.13 for
+`make formal`, KLayout 0.30.8 and the Python in `PYTHON_EXE` with the klayout
+module for the pictures. `.ci/run` installs `make`, `python3` and `xvfb` from
+Debian's packages where they are missing, and stops if a tool of the machine
+image is missing.
