@@ -132,14 +132,16 @@ on a row. Beside the flow, `signoff` runs on the lock, the design description,
 the bench, coverage and the mutants.
 
 A run of `.ci/run` from a clean clone with an empty HOME took 20.0 minutes at
-4a0080f, against 28.8 minutes at 7f58f7d, when CI still ran `make place`. The
-minutes of each step, from the flow's logs of those two runs, are below. The
+the change that landed as 8c3d966, against 28.8 minutes at 7f58f7d, when CI
+still ran `make place`. A second run, at 919bd01 and beside a detailed route
+of the same machine, took 22.5 minutes. The minutes of each step, from the
+flow's logs of the first two runs, are below. The
 sign-off of the RTL ends during synthesis in both, so it adds nothing to the
 total. Global placement is the largest share. Across eight earlier runs of
 `.ci/run` it took 14.3 to 18.8 minutes, so a run may still go past the 20
 minutes aimed at.
 
-| Step | 7f58f7d, `make place` | 4a0080f, `make gp` |
+| Step | 7f58f7d, `make place` | 8c3d966, `make gp` |
 |---|---|---|
 | synthesis | 4.4 | 4.3 |
 | floorplan, scan flops, macros, taps, supply grid | 1.8 | 1.6 |
