@@ -55,16 +55,10 @@ foreach inst [$::block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Buffers are kept, so that the ECO only adds and resizes cells. The delay
-# cells are freed for hold repair only. Freed before the slew repair, they
-# served it as its repeaters, and an HB1xp67 in front of a tree of register
-# copies broke the slew limit once routed. The slew is repaired once more after
-# the hold repair, with the delay cells barred again.
-repair_design_helper
+# Buffers are kept, so that the ECO only adds and resizes cells.
 unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing_helper -skip_buffer_removal -skip_gate_cloning
-set_dont_use [get_lib_cells {*/HB*}]
 repair_design_helper
+repair_timing_helper -skip_buffer_removal -skip_gate_cloning
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized. Left free, untouched cells moved by up to 3.1 um, and the
