@@ -386,9 +386,7 @@ the sign-off command passed but the slew at SS, and every own check passed.
 These items stand open:
 
 - Four D pins of the copies of ``gain_now[19]`` read a slew of 331.3 ps
-  against 320 ps, behind a delay cell that the ECO took as a repeater. The
-  ECO of 5fc7fd5 keeps those cells for hold repair, but it has not been
-  routed.
+  against 320 ps at SS, behind a delay cell that the ECO took as a repeater.
 - The placed cell count is about twice the plan's first estimate of 50,000.
 
 No top-level timing, power-grid or DRC run with these views has been made in

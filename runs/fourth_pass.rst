@@ -118,16 +118,24 @@ The run ended::
     SIGNOFF FAIL spc (not signed off): 26 passed; failed: electrical
 
 Every other check passed. The four pins are the D inputs of three copies of
-``gain_now[19]`` and the buffer that drives them. The ECO frees the HB delay
-cells for its hold repair, and it freed them ahead of its slew repair, which
-then took ``HB1xp67`` as the repeater on all four long nets that it buffered
-(``wire20128`` to ``wire20133``). The one in front of that D tree carried the
-routed net over the 320 ps limit, and the ECO's own report after the route
-showed the same four pins. 5fc7fd5 runs the slew repair before the cells are
-freed and once more after the hold repair with them barred again. It was
-started on the same finished database, but its route could not end before
-this record was written, so the fix is not routed. The two slew items stand in
-``signoff/pending``.
+``gain_now[19]`` and the buffer that drives them. The ECO's slew repair
+buffered four long nets with ``HB1xp67`` delay cells (``wire20128`` to
+``wire20133``), and the one in front of that D tree carried the routed net over
+the 320 ps limit. The ECO's own report after the route showed the same four
+pins, while its estimate before the route had not.
+
+5fc7fd5 ran the slew repair before the HB cells are freed for hold repair, and
+once more after hold repair with them barred again. The ECO and its route ran
+on the same finished database in a third clone. The second slew repair found
+one more violation, but the ECO still chose ``HB1xp67`` for the same four
+repeaters, so the cells were not barred in its session, and the routed slew
+at the four pins was unchanged::
+
+    u_sample_path.g_spur[2].u_lane.gain_now[19]$_SDFFE_PN0P__clone3/D  320.00  331.31  -11.31 (VIOLATED)
+
+The change was undone, so the ECO script is that of the run. A repair of slew
+after the route, on the extracted parasitics, is the next step. The two slew
+items stand in ``signoff/pending``.
 
 Global-route margin of the third pass
 -------------------------------------
@@ -295,7 +303,7 @@ faults.
 Open
 ----
 
-- The slew of four D pins, as above. 5fc7fd5 is not routed.
+- The slew of four D pins, as above.
 - The cause of the name clash in ``flow/clone.tcl`` stays, and the ECO
   renames the nets. Naming the tree nets apart from their buffers would change
   every stage from placement on and needs a full pass.

@@ -81,9 +81,10 @@ Open, each with its row in `signoff/pending`:
 
 - Slew at SS, in both modes. Four D pins of the copies of `gain_now[19]` read
   331.3 ps against 320 ps. The ECO's slew repair took an `HB1xp67` delay cell
-  as the repeater in front of their D tree. 5fc7fd5 frees the delay cells for
-  hold repair only and repairs slew again after it, but it has not been
-  routed, so `make signoff` of the current commit has not been run.
+  as the repeater in front of their D tree, and its estimate before the route
+  did not show the miss. Barring the delay cells and repairing slew again
+  after hold repair (5fc7fd5) left the same four pins, and the change was
+  undone (`runs/fourth_pass.rst`).
 
 Also open:
 
@@ -105,9 +106,9 @@ Its LEF and Liberty views are committed in `views/` (1646e07), and
 1646e07, ended `SIGNOFF FAIL spc (not signed off): 28 passed; failed:
 electrical`. The `rebuilt` check passed, so the committed views are those of
 the build. The release bars allow no open item, and the slew miss fails them.
-The ECO script changed after bf01f70 (5fc7fd5), so `make signoff` of the
-current commit rebuilds a different ECO database and has not been run. The
-release goes on from this best routed database, and it is not signed off.
+The flow, constraints and RTL of the current commit are those of bf01f70, so
+`make signoff` rebuilds that database. The release goes on from this best
+routed database, and it is not signed off.
 
 ## Testing
 
