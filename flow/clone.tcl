@@ -82,7 +82,7 @@ proc drive_by_tree {net pins name} {
     set index 0
     foreach group [split_by_place $rows 6] {
       set inst [odb::dbInst_create $::block $buffer "${name}_tree${level}_$index"]
-      set output [odb::dbNet_create $::block "${name}_tree${level}_$index"]
+      set output [odb::dbNet_create $::block "${name}_tree${level}_${index}_net"]
       [$inst findITerm Y] connect $output
       foreach row $group {
         [lindex $row 0] connect $output
