@@ -129,6 +129,12 @@ while 1 {
     error "the ECO left nets unrouted"
   }
 
+  # Extraction drops the router's patches, so the database is written first.
+  # Written after it, the block lost its patches and broke the min-area and
+  # corner-spacing rules on M2 to M6 by the thousand.
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} {
@@ -143,7 +149,4 @@ while 1 {
   }
   incr round
 }
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
