@@ -60,6 +60,11 @@ fourth_pass (bf01f70)      4_cts           +27.7     0.0         +10.1    0.0987
 fourth_pass (bf01f70)      5_1_grt         +30.1     0.0         +20.0    0         n/a    21,350
 fourth_pass (bf01f70)      6_final         +5.0      0.0         +5.1     0         0      21,350
 fourth_pass (bf01f70)      6_0_eco         +24.8     0.0         +13.3    0         0      21,380
+fifth_pass (bf1d580)       3_place         -43.9     -291.9      -12.5    0.0987    n/a    20,386
+fifth_pass (bf1d580)       4_cts           +27.7     0.0         +10.1    0.0987    n/a    20,716
+fifth_pass (bf1d580)       5_1_grt         +30.1     0.0         +20.0    0         n/a    21,350
+fifth_pass (bf1d580)       6_final         +5.0      0.0         +5.1     0         0      21,350
+fifth_pass (97e6050)       6_0_eco         +26.7     0.0         +13.3    0         0      21,381
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -94,6 +99,8 @@ Records:
   the name clash of the D trees' nets, the slew miss of the ECO's repeaters,
   the global-route margin of the third pass, the clock tree's spread and the
   tries at routing only the ECO's nets.
+- ``fifth_pass.rst``: the ECO's weak repeaters and their cause, the patches
+  that one ECO script lost, and ``make signoff`` ending ``SIGNOFF PASS``.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 - ``switch_take.rst``: the reset register, the switch take and the window
   steps, placed again after each change.

@@ -3,16 +3,16 @@ spc,bench_cycles,10421
 spc,bench_gain_latency_cycles,18
 spc,bench_sample_latency_cycles,4
 spc,bench_samples_per_cycle,2
-spc,cell_area_um2,14254.3
+spc,cell_area_um2,14254.8
 spc,core_area_um2,35709.7
 spc,die_area_um2,36542.3
 spc,die_aspect,1.39426
 spc,excepted_endpoints,0
 spc,exceptions,2
-spc,hold_slack_ns,0.013259
+spc,hold_slack_ns,0.013277
 spc,period_ns,0.889
-spc,power_mw,83.8025
-spc,setup_slack_ns,0.024834
+spc,power_mw,83.8022
+spc,setup_slack_ns,0.026725
 spc,synth_cells,95785
 spc,timed_endpoints,39006
-spc,wire_length_um,591152
+spc,wire_length_um,591127

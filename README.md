@@ -11,8 +11,8 @@ a 562.5 MHz clock.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is the finished layout of `make signoff` at bf01f70 after its ECO
-stage (`runs/fourth_pass.rst`): the two mirrored macro columns on the west side
+The picture is the finished layout of `make signoff` at 97e6050 after its ECO
+stage (`runs/fifth_pass.rst`): the two mirrored macro columns on the west side
 with their channel, the history column in the centre, and the M9 supply straps.
 
 The specification is `doc/plan.rst`, the ports, registers and memory map are in
@@ -25,43 +25,45 @@ latency of 4 cycles, a gain latency of 18 cycles and a die of
 ## Targets and results
 
 Unless the row says otherwise, the figures come from `make signoff` of
-bf01f70 (`runs/fourth_pass.rst`), which signs off the database of its ECO
+97e6050 (`runs/fifth_pass.rst`), which signs off the database of its ECO
 stage, and from the sign-off of that database recorded in `runs/signoff.csv`.
-That run went to GDS in a clean clone, and its ECO stage and every step after
-it ran again on the same finished database in a second clean clone of
-bf01f70, after the ECO had been mended for a name clash.
+The run went to the finished database in a clean clone of bf1d580, and its ECO
+stage and every step after it ran again on that database with the clone
+brought forward to 97e6050, after the ECO had been mended to keep the router's
+patches. The two commits differ only in the ECO script.
 
 | target | bound | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, bf01f70 |
-| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, bf01f70 |
-| bin dump to synthesizer | 18 cycles, bound 23 | 18 | bench `+test=workload`, bf01f70 |
-| bench against the reference model | every run passes | 15 of 15 bench items on RTL, 22 of 22 gate-level runs | `signoff`, bf01f70 |
-| coverage of lines and branches | 90% | 99.51% and 99.45% | `signoff`, bf01f70 |
-| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (102 and 106 proved equivalent by `make formal`) | `signoff`, bf01f70 |
-| core clock at SS, placed | WNS no worse than -45 ps | -43.9 ps | `make signoff`, bf01f70 |
-| setup at SS, routed, extracted | 0 | +24.8 ps (estimate, context SRAM) | `signoff`, bf01f70 |
-| hold at FF, routed, extracted | 0 | +14.6 ps in `func`, +13.3 ps in `shift` | `signoff`, bf01f70 |
-| slew, capacitance | Liberty limits | **fail**, slew 331.3 ps against 320 ps at four pins at SS; capacitance passes | `signoff`, bf01f70 |
-| clock-pin slew, port register skew | `signoff` clocks | pass, 37.2 ps and 22.0 ps | `signoff`, bf01f70 |
-| signal layers | M1 to M7 | pass, no router marker | `signoff`, bf01f70 |
-| static IR drop, SRAMs at 3 mW | 2% per rail | 1.34% VDD, 1.26% VSS | `signoff`, bf01f70 |
-| power, workload at 1.125 GHz | none | 83.8 mW at TT (estimate, typical-only SRAM view) | `signoff`, bf01f70 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, bf01f70 |
-| hand-off views | equal to the run's | LEF and Liberty at SS and FF in `views/`; `rebuilt` passes | `signoff --release`, 1646e07 on the build of bf01f70 |
-| stage balance | 60% of the period on every datapath stage | pass, lowest `determinant` 551.6 ps and `entry` 590.9 ps | `make own-checks`, bf01f70 |
-| fanout with clones | 16 loads through buffers | pass, at most 16; 1,981 clones keep scan and reset | `make own-checks`, bf01f70 |
-| SLVT share | at most 32% | 6.3% | `make own-checks`, bf01f70 |
-| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, bf01f70 |
+| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, 97e6050 |
+| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 97e6050 |
+| bin dump to synthesizer | 18 cycles, bound 23 | 18 | bench `+test=workload`, 97e6050 |
+| bench against the reference model | every run passes | 15 of 15 bench items on RTL, 22 of 22 gate-level runs | `signoff`, 97e6050 |
+| coverage of lines and branches | 90% | 99.51% and 99.45% | `signoff`, 97e6050 |
+| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (102 and 106 proved equivalent by `make formal`) | `signoff`, 97e6050 |
+| core clock at SS, placed | WNS no worse than -45 ps | -43.9 ps | `make signoff`, bf1d580 |
+| setup at SS, routed, extracted | 0 | +26.7 ps (estimate, context SRAM) | `signoff`, 97e6050 |
+| hold at FF, routed, extracted | 0 | +14.5 ps in `func`, +13.3 ps in `shift` | `signoff`, 97e6050 |
+| slew, capacitance | Liberty limits | pass, worst slew 252.6 ps against 320 ps, worst load 16.6 fF against 23.0 fF at SS | `signoff`, 97e6050 |
+| clock-pin slew, port register skew | `signoff` clocks | pass, 37.3 ps and 22.2 ps | `signoff`, 97e6050 |
+| signal layers | M1 to M7 | pass, no router marker | `signoff`, 97e6050 |
+| static IR drop, SRAMs at 3 mW | 2% per rail | 1.34% VDD, 1.26% VSS | `signoff`, 97e6050 |
+| power, workload at 1.125 GHz | none | 83.8 mW at TT (estimate, typical-only SRAM view) | `signoff`, 97e6050 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, 97e6050 |
+| hand-off views | equal to the run's | LEF and Liberty at SS and FF in `views/`; `rebuilt` passes | `signoff`, 97e6050 |
+| stage balance | 60% of the period on every datapath stage | pass, lowest `determinant` 552.0 ps, `gain` 594.8 ps and `entry` 598.9 ps | `make own-checks`, 97e6050 |
+| fanout with clones | 16 loads through buffers | pass, at most 16; 1,981 clones keep scan and reset | `make own-checks`, 97e6050 |
+| SLVT share | at most 32% | 6.3% | `make own-checks`, 97e6050 |
+| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, 97e6050 |
 | utilization | 54% at the floorplan | 54.1% at the floorplan (CI), 59.9% routed | `make ci`, `make own-checks` |
-| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, bf01f70 |
-| placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 95,785 synthesized, 102,796 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, bf01f70 |
+| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, 97e6050 |
+| placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 95,785 synthesized, 102,796 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, 97e6050 |
 
 The latencies and throughput come from the bench's measurement at the ports.
 Every timing figure that touches an SRAM rests on the macros' typical-only view
 with its 10% derate, so it is an estimate. The sign-off run inside
-`make signoff` ended `SIGNOFF FAIL spc (not signed off): 26 passed; failed:
-electrical`, on the slew row alone, so the design is not signed off.
+`make signoff` ended `SIGNOFF PASS spc: 28 passed; not applicable: lock,
+frozen, antenna, levels, faults, record`, `signoff/pending` is empty, and
+every own script and `make formal` passed.
 
 ## What is closed and what is open
 
@@ -72,43 +74,32 @@ four-state reset check on the RTL and the final netlist, the constraints of
 both modes, and the flow from synthesis through the ECO stage to GDS with its
 floorplan, pin order (`flow/sample_pins.txt`), power grid, scan, cloning,
 clock tree with the SRAMs on the register tree, routing and hand-off views.
-On the ECO's database of bf01f70 every check of `signoff` passes but slew,
-and every own check passes, stage balance included since the entry stage was
-re-cut (182078f). The design is flat, so flat timing across a hierarchy has
+On the ECO's database of 97e6050 every check of `signoff` passes and every
+own check passes. The design is flat, so flat timing across a hierarchy has
 nothing to judge.
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- Slew at SS, in both modes. Four D pins of the copies of `gain_now[19]` read
-  331.3 ps against 320 ps. The ECO's slew repair took an `HB1xp67` delay cell
-  as the repeater in front of their D tree, and its estimate before the route
-  did not show the miss. Barring the delay cells and repairing slew again
-  after hold repair (5fc7fd5) left the same four pins, and the change was
-  undone (`runs/fourth_pass.rst`).
-
-Also open:
-
-- The D trees of cloned registers name each net after its buffer, and the ECO
-  renames those nets (bf01f70). The cause in `flow/clone.tcl` stays until a
-  full pass can take the change.
+- The signed-off database comes from `make signoff` of bf1d580 up to the
+  finished database, and from the ECO and every later step of 97e6050 on that
+  database. The two commits differ only in the ECO script, which no earlier
+  stage reads, but no single run of 97e6050 from synthesis has been made.
 - The ECO still destroys every wire and routes the whole block, because both
   ways of routing only its nets failed (`runs/fourth_pass.rst`).
+- The ECO's second round, which runs only when the first leaves a slew or
+  capacitance miss, has not run in any pass.
 - The placed count is about twice the plan's first estimate of 50,000, and no
   value of `SPURS` comes near it (`runs/size_choice.rst`).
 
-The design is not signed off.
-
 ## Release 1.0
 
-Release 1.0 hands off the ECO database of bf01f70 (`runs/fourth_pass.rst`).
-Its LEF and Liberty views are committed in `views/` (1646e07), and
-`signoff run signoff/spc.toml --release` on that build, with the views of
-1646e07, ended `SIGNOFF FAIL spc (not signed off): 28 passed; failed:
-electrical`. The `rebuilt` check passed, so the committed views are those of
-the build. The release bars allow no open item, and the slew miss fails them.
-The flow, constraints and RTL of the current commit are those of bf01f70, so
-`make signoff` rebuilds that database. The release goes on from this best
-routed database, and it is not signed off.
+Release 1.0 hands off the ECO database of 97e6050 (`runs/fifth_pass.rst`).
+Its LEF and Liberty views are committed in `views/`, copied from that run's
+`make handoff`. `signoff run signoff/spc.toml --release` on that
+build, with the views and `runs/signoff.csv` of this commit, ended
+`SIGNOFF PASS spc: 29 passed; not applicable: lock, frozen, antenna, levels,
+faults`. Its `rebuilt` check passed on the committed views and its `record` check
+on the recorded figures. The release is signed off.
 
 ## Testing
 
@@ -135,7 +126,8 @@ the bench, coverage and the mutants.
 A run of `.ci/run` from a clean clone with an empty HOME took 20.0 minutes at
 the change that landed as 8c3d966, against 28.8 minutes at 7f58f7d, when CI
 still ran `make place`. A second run, at 919bd01 and beside a detailed route
-of the same machine, took 22.5 minutes. The minutes of each step, from the
+of the same machine, took 22.5 minutes, and a third, at bf1d580 beside a
+placement, 21.9 minutes. The minutes of each step, from the
 flow's logs of the first two runs, are below. The
 sign-off of the RTL ends during synthesis in both, so it adds nothing to the
 total. Global placement is the largest share. Across eight earlier runs of
