@@ -126,8 +126,8 @@ the bench, coverage and the mutants.
 A run of `.ci/run` from a clean clone with an empty HOME took 20.0 minutes at
 the change that landed as 8c3d966, against 28.8 minutes at 7f58f7d, when CI
 still ran `make place`. A second run, at 919bd01 and beside a detailed route
-of the same machine, took 22.5 minutes, and a third, at bf1d580 beside a
-placement, 21.9 minutes. The minutes of each step, from the
+of the same machine, took 22.5 minutes, a third, at bf1d580 beside a
+placement, 21.9 minutes, and a fourth, at 6427ad5, 21.3 minutes. The minutes of each step, from the
 flow's logs of the first two runs, are below. The
 sign-off of the RTL ends during synthesis in both, so it adds nothing to the
 total. Global placement is the largest share. Across eight earlier runs of
