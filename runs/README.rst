@@ -65,6 +65,11 @@ fifth_pass (bf1d580)       4_cts           +27.7     0.0         +10.1    0.0987
 fifth_pass (bf1d580)       5_1_grt         +30.1     0.0         +20.0    0         n/a    21,350
 fifth_pass (bf1d580)       6_final         +5.0      0.0         +5.1     0         0      21,350
 fifth_pass (97e6050)       6_0_eco         +26.7     0.0         +13.3    0         0      21,381
+sixth_pass (53ab6cf)       3_place         -43.9     -291.9      -12.5    0.0987    n/a    20,386
+sixth_pass (53ab6cf)       4_cts           +27.7     0.0         +10.1    0.0987    n/a    20,716
+sixth_pass (53ab6cf)       5_1_grt         +30.1     0.0         +20.0    0         n/a    21,350
+sixth_pass (53ab6cf)       6_final         +5.0      0.0         +5.1     0         0      21,350
+sixth_pass (53ab6cf)       6_0_eco         +26.7     0.0         +13.3    0         0      21,381
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -101,6 +106,9 @@ Records:
   tries at routing only the ECO's nets.
 - ``fifth_pass.rst``: the ECO's weak repeaters and their cause, the patches
   that one ECO script lost, and ``make signoff`` ending ``SIGNOFF PASS``.
+- ``sixth_pass.rst``: one uninterrupted ``make signoff`` of 53ab6cf from a
+  clean clone, ending ``SIGNOFF PASS``, and a third try at routing only the
+  ECO's nets.
 - ``size_choice.rst``: why ``SPURS`` stays at 3.
 - ``switch_take.rst``: the reset register, the switch take and the window
   steps, placed again after each change.

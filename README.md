@@ -11,8 +11,8 @@ a 562.5 MHz clock.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is the finished layout of `make signoff` at 97e6050 after its ECO
-stage (`runs/fifth_pass.rst`): the two mirrored macro columns on the west side
+The picture is the finished layout of `make signoff` at 53ab6cf after its ECO
+stage (`runs/sixth_pass.rst`): the two mirrored macro columns on the west side
 with their channel, the history column in the centre, and the M9 supply straps.
 
 The specification is `doc/plan.rst`, the ports, registers and memory map are in
@@ -24,46 +24,44 @@ latency of 4 cycles, a gain latency of 18 cycles and a die of
 
 ## Targets and results
 
-Unless the row says otherwise, the figures come from `make signoff` of
-97e6050 (`runs/fifth_pass.rst`), which signs off the database of its ECO
-stage, and from the sign-off of that database recorded in `runs/signoff.csv`.
-The run went to the finished database in a clean clone of bf1d580, and its ECO
-stage and every step after it ran again on that database with the clone
-brought forward to 97e6050, after the ECO had been mended to keep the router's
-patches. The two commits differ only in the ECO script.
+Unless the row says otherwise, the figures come from one run of
+`make signoff` at 8 threads, from a clean clone of 53ab6cf with an empty build
+folder (`runs/sixth_pass.rst`). It signs off the database of its ECO stage,
+and the sign-off of that database is recorded in `runs/signoff.csv`.
 
 | target | bound | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, 97e6050 |
-| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 97e6050 |
-| bin dump to synthesizer | 18 cycles, bound 23 | 18 | bench `+test=workload`, 97e6050 |
-| bench against the reference model | every run passes | 15 of 15 bench items on RTL, 22 of 22 gate-level runs | `signoff`, 97e6050 |
-| coverage of lines and branches | 90% | 99.51% and 99.45% | `signoff`, 97e6050 |
-| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (102 and 106 proved equivalent by `make formal`) | `signoff`, 97e6050 |
-| core clock at SS, placed | WNS no worse than -45 ps | -43.9 ps | `make signoff`, bf1d580 |
-| setup at SS, routed, extracted | 0 | +26.7 ps (estimate, context SRAM) | `signoff`, 97e6050 |
-| hold at FF, routed, extracted | 0 | +14.5 ps in `func`, +13.3 ps in `shift` | `signoff`, 97e6050 |
-| slew, capacitance | Liberty limits | pass, worst slew 252.6 ps against 320 ps, worst load 16.6 fF against 23.0 fF at SS | `signoff`, 97e6050 |
-| clock-pin slew, port register skew | `signoff` clocks | pass, 37.3 ps and 22.2 ps | `signoff`, 97e6050 |
-| signal layers | M1 to M7 | pass, no router marker | `signoff`, 97e6050 |
-| static IR drop, SRAMs at 3 mW | 2% per rail | 1.34% VDD, 1.26% VSS | `signoff`, 97e6050 |
-| power, workload at 1.125 GHz | none | 83.8 mW at TT (estimate, typical-only SRAM view) | `signoff`, 97e6050 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, 97e6050 |
-| hand-off views | equal to the run's | LEF and Liberty at SS and FF in `views/`; `rebuilt` passes | `signoff`, 97e6050 |
-| stage balance | 60% of the period on every datapath stage | pass, lowest `determinant` 552.0 ps, `gain` 594.8 ps and `entry` 598.9 ps | `make own-checks`, 97e6050 |
-| fanout with clones | 16 loads through buffers | pass, at most 16; 1,981 clones keep scan and reset | `make own-checks`, 97e6050 |
-| SLVT share | at most 32% | 6.3% | `make own-checks`, 97e6050 |
-| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, 97e6050 |
+| throughput | 2 samples a cycle | 2.000 | bench `+test=workload`, 53ab6cf |
+| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 53ab6cf |
+| bin dump to synthesizer | 18 cycles, bound 23 | 18 | bench `+test=workload`, 53ab6cf |
+| bench against the reference model | every run passes | 15 of 15 bench items on RTL, 22 of 22 gate-level runs | `signoff`, 53ab6cf |
+| coverage of lines and branches | 90% | 99.51% and 99.45% | `signoff`, 53ab6cf |
+| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (102 and 106 proved equivalent by `make formal`) | `signoff`, 53ab6cf |
+| core clock at SS, placed | WNS no worse than -45 ps | -43.9 ps | `make signoff`, 53ab6cf |
+| setup at SS, routed, extracted | 0 | +26.7 ps (estimate, context SRAM) | `signoff`, 53ab6cf |
+| hold at FF, routed, extracted | 0 | +14.5 ps in `func`, +13.3 ps in `shift` | `signoff`, 53ab6cf |
+| slew, capacitance | Liberty limits | pass, worst slew 252.6 ps against 320 ps, worst load 16.6 fF against 23.0 fF at SS | `signoff`, 53ab6cf |
+| clock-pin slew, port register skew | `signoff` clocks | pass, 37.3 ps and 22.2 ps | `signoff`, 53ab6cf |
+| signal layers | M1 to M7 | pass, no router marker | `signoff`, 53ab6cf |
+| static IR drop, SRAMs at 3 mW | 2% per rail | 1.34% VDD, 1.26% VSS | `signoff`, 53ab6cf |
+| power, workload at 1.125 GHz | none | 83.8 mW at TT (estimate, typical-only SRAM view) | `signoff`, 53ab6cf |
+| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, 53ab6cf |
+| hand-off views | equal to the run's | LEF and Liberty at SS and FF in `views/`; `rebuilt` passes | `signoff`, 53ab6cf |
+| stage balance | 60% of the period on every datapath stage | pass, lowest `determinant` 552.0 ps, `gain` 594.8 ps and `entry` 598.9 ps | `make own-checks`, 53ab6cf |
+| fanout with clones | 16 loads through buffers | pass, at most 16; 1,981 clones keep scan and reset | `make own-checks`, 53ab6cf |
+| SLVT share | at most 32% | 6.3% | `make own-checks`, 53ab6cf |
+| scan shift, every chain | all shift through | 8 of 8 on the final netlist | `make own-checks`, 53ab6cf |
 | utilization | 54% at the floorplan | 54.1% at the floorplan (CI), 59.9% routed | `make ci`, `make own-checks` |
-| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, 97e6050 |
-| placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 95,785 synthesized, 102,796 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, 97e6050 |
+| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, 53ab6cf |
+| placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 95,785 synthesized, 102,796 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, 53ab6cf |
 
 The latencies and throughput come from the bench's measurement at the ports.
 Every timing figure that touches an SRAM rests on the macros' typical-only view
-with its 10% derate, so it is an estimate. The sign-off run inside
+with its 10% derate, so it is an estimate. The sign-off inside
 `make signoff` ended `SIGNOFF PASS spc: 28 passed; not applicable: lock,
 frozen, antenna, levels, faults, record`, `signoff/pending` is empty, and
-every own script and `make formal` passed.
+every own script and `make formal` passed. The run took 189.8 minutes and
+ended with exit status 0.
 
 ## What is closed and what is open
 
@@ -74,18 +72,15 @@ four-state reset check on the RTL and the final netlist, the constraints of
 both modes, and the flow from synthesis through the ECO stage to GDS with its
 floorplan, pin order (`flow/sample_pins.txt`), power grid, scan, cloning,
 clock tree with the SRAMs on the register tree, routing and hand-off views.
-On the ECO's database of 97e6050 every check of `signoff` passes and every
+On the ECO's database of 53ab6cf every check of `signoff` passes and every
 own check passes. The design is flat, so flat timing across a hierarchy has
 nothing to judge.
 
 Open:
 
-- The signed-off database comes from `make signoff` of bf1d580 up to the
-  finished database, and from the ECO and every later step of 97e6050 on that
-  database. The two commits differ only in the ECO script, which no earlier
-  stage reads, but no single run of 97e6050 from synthesis has been made.
-- The ECO still destroys every wire and routes the whole block, because both
-  ways of routing only its nets failed (`runs/fourth_pass.rst`).
+- The ECO still destroys every wire and routes the whole block, because the
+  three tries at routing only its nets failed (`runs/fourth_pass.rst`,
+  `runs/sixth_pass.rst`). It takes 48 minutes and 34.8 GB.
 - The ECO's second round, which runs only when the first leaves a slew or
   capacitance miss, has not run in any pass.
 - The placed count is about twice the plan's first estimate of 50,000, and no
@@ -93,13 +88,14 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 hands off the ECO database of 97e6050 (`runs/fifth_pass.rst`).
-Its LEF and Liberty views are committed in `views/`, copied from that run's
-`make handoff`. `signoff run signoff/spc.toml --release` on that
-build, with the views and `runs/signoff.csv` of this commit, ended
-`SIGNOFF PASS spc: 29 passed; not applicable: lock, frozen, antenna, levels,
-faults`. Its `rebuilt` check passed on the committed views and its `record` check
-on the recorded figures. The release is signed off.
+Release 1.0 hands off the ECO database of `make signoff` at 53ab6cf
+(`runs/sixth_pass.rst`). Its LEF and Liberty views are committed in `views/`,
+and that run's `make handoff` wrote the same files byte for byte.
+`signoff run signoff/spc.toml --release` on that build, with the views and
+`runs/signoff.csv` of this commit, ended `SIGNOFF PASS spc: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults`. Its `rebuilt` check passed
+on the committed views and its `record` check on the recorded figures. The
+release is signed off.
 
 ## Testing
 
