@@ -117,6 +117,27 @@ starting point but routed every net along its guide again. The installed
 ``detailed_route`` has no option that limits it to a list of nets, so the ECO
 stage keeps routing the whole block.
 
+Second ECO round
+----------------
+
+A second round runs only when the first leaves a slew or capacitance miss,
+which no pass has had. The branch was run once after this run, on its
+finished database, in a scratch clone whose ECO script counted a miss after
+the first round. The first round repeated this run's figures. The second
+repaired no slew, swapped the threshold voltage of 4 cells and added 39 hold
+buffers, since the first round's hold at FF (+14.5 ps) lay under the flow's
+hold margin of 20 ps. It changed 115 nets and routed the block again in 48
+minutes, with a peak of 36.1 GB and no router violation::
+
+    115 nets changed by ECO round 2
+    [INFO DRT-0199]   Number of violations = 0.
+    after ECO round 2
+    corner slow setup WNS    19.4 TNS       0.0  hold WNS    39.1 TNS       0.0 ps
+    corner fast setup WNS   217.9 TNS       0.0  hold WNS    19.2 TNS       0.0 ps
+
+Setup at SS fell by 7.3 ps against the first round. The try was stopped after these lines, before the violator report, the GDS and
+any sign-off, so this branch has not been signed off.
+
 Before and after
 ----------------
 
@@ -141,7 +162,7 @@ Open
 ----
 
 - The ECO still routes the whole block, which takes 48 minutes and 34.8 GB.
-- A second ECO round has not run in any pass, so that branch of
-  ``flow/eco.tcl`` is untried.
+- The second ECO round has run only in a scratch clone with a forced miss,
+  and its result was not signed off.
 - Placement reads -43.9 ps, inside the -45 ps goal by 1.1 ps.
 - The placed count is about twice the plan's first estimate of 50,000.

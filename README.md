@@ -82,7 +82,8 @@ Open:
   three tries at routing only its nets failed (`runs/fourth_pass.rst`,
   `runs/sixth_pass.rst`). It takes 48 minutes and 34.8 GB.
 - The ECO's second round, which runs only when the first leaves a slew or
-  capacitance miss, has not run in any pass.
+  capacitance miss, has run only once with a forced miss, and that result was
+  not signed off (`runs/sixth_pass.rst`).
 - The placed count is about twice the plan's first estimate of 50,000, and no
   value of `SPURS` comes near it (`runs/size_choice.rst`).
 
