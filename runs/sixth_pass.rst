@@ -135,8 +135,9 @@ minutes, with a peak of 36.1 GB and no router violation::
     corner slow setup WNS    19.4 TNS       0.0  hold WNS    39.1 TNS       0.0 ps
     corner fast setup WNS   217.9 TNS       0.0  hold WNS    19.2 TNS       0.0 ps
 
-Setup at SS fell by 7.3 ps against the first round. The try was stopped after these lines, before the violator report, the GDS and
-any sign-off, so this branch has not been signed off.
+Setup at SS fell by 7.3 ps against the first round. The try was stopped
+after these lines, before the violator report, the GDS and any sign-off, so
+this branch has not been signed off.
 
 Before and after
 ----------------
