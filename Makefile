@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: all synth floorplan place gp cts grt route finish eco signoff signoff-timing model \
 	check-floorplan check-floorplan-fails check-flow-fails check-grid paths images early ci clean \
 	own-checks own-checks-fails check-stages check-fanout check-vt check-clocks check-scan \
-	check-reset-netlist final-netlist formal handoff pause-design pause-model pause-synth eco-pause-grt eco-pause
+	check-reset-netlist final-netlist formal handoff pause-design pause-model pause-synth eco-pause-grt eco-pause signoff-pause
 
 all: place
 
@@ -86,6 +86,8 @@ eco:
 # Every stage again from synthesis and the ECO, then the hand-off views, the
 # sign-off and the project's own checks, all on the ECO's database. The views
 # come before the sign-off, which holds the committed ones equal to them.
+# Release 1.1 is then built on that database and signed off the same way, also
+# when release 1.0 fails, so that one run reports both.
 signoff:
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -99,7 +101,8 @@ signoff:
 		$(MAKE) handoff || status=1; \
 		signoff run signoff/spc.toml -j $(THREADS) --record || status=1; \
 		$(MAKE) own-checks SPEF_SLOW=$(ECO_RESULTS)/6_final.spef SPEF_FAST=$(ECO_RESULTS)/6_final.spef || status=1; \
-		$(MAKE) formal || status=1; exit $$status
+		$(MAKE) formal || status=1; \
+		$(MAKE) signoff-pause || status=1; exit $$status
 
 # hand-off views of the final database, each corner's timing view in a
 # session of its own and from constraints without driving cells, which the
@@ -155,6 +158,20 @@ eco-pause:
 		RUN_LOG_NAME_STEM=6_0_pause_route
 	cp $(PAUSE_RESULTS)/6_1_fill.sdc $(PAUSE_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(PAUSE_VARIANT) do-6_report do-gds
+
+# release 1.1 from the 1.0 database: the ECO, its views, its sign-off and the
+# own checks with the patched stage list and the new chain lengths
+signoff-pause:
+	$(MAKE) pause-synth
+	$(MAKE) eco-pause
+	status=0; \
+		$(MAKE) handoff FINAL_DB=$(PAUSE_RESULTS)/6_final.odb HANDOFF=build/handoff_pause \
+			CHAINS_FILE=$(PAUSE_RESULTS)/scan_chains.txt || status=1; \
+		signoff run signoff/spc_pause.toml -j $(THREADS) --record || status=1; \
+		$(MAKE) own-checks FINAL_DB=$(PAUSE_RESULTS)/6_final.odb CHAINS_FILE=$(PAUSE_RESULTS)/scan_chains.txt \
+			SPEF_SLOW=$(PAUSE_RESULTS)/6_final.spef SPEF_FAST=$(PAUSE_RESULTS)/6_final.spef \
+			STAGE_TABLE=$(CURDIR)/$(PAUSE)/scripts/stages.txt SIM=build/sim_pause || status=1; \
+		exit $$status
 
 # setup and hold of the routed design in both modes, while working
 signoff-timing:
