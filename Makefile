@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: all synth floorplan place gp cts grt route finish eco signoff signoff-timing model \
 	check-floorplan check-floorplan-fails check-flow-fails check-grid paths images early ci clean \
 	own-checks own-checks-fails check-stages check-fanout check-vt check-clocks check-scan \
-	check-reset-netlist final-netlist formal handoff pause-design pause-model pause-synth eco-pause-grt eco-pause signoff-pause
+	check-reset-netlist final-netlist formal handoff pause-design pause-model pause-synth eco-pause-grt eco-pause signoff-pause pause-image
 
 all: place
 
@@ -286,6 +286,12 @@ images:
 	$(PYTHON) scripts/layout_images.py --maps $(BUILD)/maps \
 		$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256 fakeram7_256x32,--lef $(KIT_LEF)/$(lef).lef) \
 		--layout runs/placed_layout.png --congestion runs/placed_congestion.png
+
+# the region of the release 1.1 ECO, with the cells that it added, for runs/
+pause-image:
+	$(PYTHON) scripts/eco_region_image.py --start-def $(ECO_RESULTS)/6_final.def --def $(PAUSE_RESULTS)/6_final.def \
+		$(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256 fakeram7_256x32,--lef $(KIT_LEF)/$(lef).lef) \
+		--image runs/pause_region.png
 
 early:
 	signoff run signoff/spc.toml --early $(PLACED_DB)
