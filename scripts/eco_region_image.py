@@ -3,7 +3,8 @@ import argparse
 import re
 
 import klayout.db as db
-import klayout.lay as lay
+
+from layout_images import plain_view
 
 
 def components(def_path):
@@ -97,13 +98,7 @@ def main():
         top.shapes(layers[kind]).insert(box)
     region = region.enlarged(args.margin, args.margin)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(design, False)
-    view.add_missing_layers()
-    view.max_hier()
+    view = plain_view(design)
     for entry in view.each_layer():
         kind = entry.source.split()[0].split("@")[0]
         if kind in styles:

@@ -65,6 +65,18 @@ def congestion(maps, path, scale):
     return peak
 
 
+def plain_view(design):
+    """A view of every layer on white, without grid or texts."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(design, False)
+    view.add_missing_layers()
+    view.max_hier()
+    return view
+
+
 def layout(def_path, lefs, path, pixels_wide):
     options = db.LoadLayoutOptions()
     options.lefdef_config.lef_files = lefs
@@ -79,13 +91,7 @@ def layout(def_path, lefs, path, pixels_wide):
     for info in design.layer_infos():
         if info.name not in styles:
             design.clear_layer(design.layer(info))
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(design, False)
-    view.add_missing_layers()
-    view.max_hier()
+    view = plain_view(design)
     for layers in view.each_layer():
         name = layers.source.split()[0]
         layers.visible = name in styles
