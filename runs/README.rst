@@ -80,6 +80,9 @@ release_1_0_1 (0ee372f)    6_final         +5.0      0.0         +5.1     0     
 release_1_0_1 (0ee372f)    6_0_eco         +26.7     0.0         +13.3    0         0      21,381
 pause_eco (5dfd5d1)        6_0_pause grt   +13.1     0.0         +14.5    n/a       n/a    n/a
 pause_eco (5dfd5d1)        6_0_pause       +13.4     0.0         +11.7    0         0      21,387
+release_1_1 (ac973f0)      6_0_eco         +26.7     0.0         +13.3    0         0      21,381
+release_1_1 (ac973f0)      6_0_pause grt   +13.1     0.0         +14.5    n/a       n/a    n/a
+release_1_1 (ac973f0)      6_0_pause       +13.4     0.0         +11.7    0         0      21,387
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -120,7 +123,9 @@ Records:
   clean clone, ending ``SIGNOFF PASS``, and a third try at routing only the
   ECO's nets.
 - ``pause_eco.rst``: the release 1.1 pause as an ECO on the 1.0 database,
-  its netlist change, placement in fill, route and first whole sign-off.
+  its netlist change, placement in fill, route and first whole sign-off, a
+  route with the unchanged wires kept, and ``make signoff`` of ac973f0
+  signing off both releases, with ``pause_region.png``.
 - ``release_1_0_1.rst``: the clean run whose Liberty views did not repeat,
   the sorted views, the flow's static drop against the sign-off's, the three
   registers without a timed path, and ``make signoff`` of 0ee372f ending

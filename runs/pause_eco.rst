@@ -6,8 +6,9 @@ Release 1.1 adds a pause of each spur's gain update (``CONTROL`` bits 12:9,
 release 1.0 database, in a variant of its own (``base_pause``), from a copy of
 the ECO database of the sixth pass, which the release 1.0.1 run rebuilt
 unchanged. This record covers the netlist change, its placement and global
-route. The first detailed route and sign-off of the variant are described at
-the end, with what they left open.
+route. The first detailed route and sign-off of the variant, a try at
+routing only the changed nets, and one ``make signoff`` that built and signed
+off both releases from a clean clone are described after it.
 
 Netlist change
 --------------
@@ -105,10 +106,9 @@ Route and sign-off
 
 ``flow/eco_pause_route.tcl`` destroys every signal wire and routes the block
 again along the updated guides, as the 1.0 ECO stage does. Routing only the
-changed nets, with the other wires kept, was not tried again here: in the
-1.0 ECO the router then loaded every kept wire into each tile, had over a
-million markers at 30% of its first pass and took 36.7 GB
-(``runs/sixth_pass.rst``). The route ran at 8 threads beside a run of CI::
+changed nets was tried on this ECO's globally routed database too (see
+Routing only the changed nets below), and the router still worked over the
+whole block. The route ran at 8 threads beside a run of CI::
 
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 05:44:55, elapsed time = 00:46:28, memory = 27644.34 (MB), peak = 33014.51 (MB)
@@ -173,26 +173,132 @@ figures of ``spc_pause`` into ``runs/signoff.csv`` and ended::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS spc_pause: 30 passed; not applicable: lock, antenna, levels, record
 
-What failed or went unchecked
+Routing only the changed nets
 -----------------------------
 
-The first run ended ``SIGNOFF FAIL`` on ``record`` alone, because the
-configuration had never been run with ``--record``. ``lock`` was not
-applicable, since the scratch clone had no locked copy beside it, and
-``--release`` was not run. The ECO ran by hand in a
-scratch clone, from a copy of the sixth pass's database, and ``make signoff``
-does not yet build it, so release 1.1 is not signed off. The ECO still
-reroutes the whole block, and ``make eco-pause`` has not run end to end from
-an empty variant: the route read the database that the placement step had
-written earlier.
+The installed ``detailed_route`` takes no list of nets. In the 1.0 ECO, which
+resized cells under kept wires, a route with the unchanged wires kept had
+over a million markers at 30% of its first pass and reached 36.7 GB
+(``runs/sixth_pass.rst``). This ECO resizes nothing, so the try was made
+again on its globally routed database, in a scratch session at 4 threads
+while the machine ran only a placement. The 89 changed nets had no wire, and
+the 102,951 wires of every other net were kept::
 
-The own checks passed on the ECO's database with the patched stage list and
-chain listing::
+    changed 89, wires destroyed 0, wires kept 102951
+    [INFO DRT-0184] Done with 475298 vertical wires in 6 frboxes and 319540 horizontal wires in 8 frboxes.
+    [INFO DRT-0199]   Number of violations = 984.
+    [INFO DRT-0267] cpu time = 01:24:46, elapsed time = 00:21:56, memory = 29473.98 (MB), peak = 30862.67 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 50% with 865 violations.
+
+The router assigned tracks to every net and swept the whole die in each
+pass, as when every wire is destroyed. It started from far fewer markers,
+984 after the first pass against 24,764, but its first pass took 85 CPU
+minutes against 98, and its memory was the same. The try was stopped halfway
+through the second pass, before the clean run's route began, since two
+routes of this block do not fit in the machine's 47 GB together. Whether the
+kept wires would have come out unchanged was therefore not seen. With no
+saving in time or memory and no option that limits the router to the changed
+nets, the ECO keeps routing the whole block.
+
+=====================================  ===================  =====================
+first pass of the route                every wire removed   unchanged wires kept
+=====================================  ===================  =====================
+threads                                8                    4
+markers after the pass                 24,764               984
+CPU time                               1 h 38 min           1 h 25 min
+peak memory                            30.6 GB              30.9 GB
+=====================================  ===================  =====================
+
+One make signoff of both releases
+---------------------------------
+
+``make signoff THREADS=8`` ran once in a clean clone of ac973f0, with the
+locked limits beside it and an empty build folder. The one target rebuilt
+release 1.0 and signed it off as before, then ran ``make signoff-pause``:
+the patched RTL's synthesis, the ECO from an empty variant on the database
+just built, its route, the release 1.1 views, ``signoff run
+signoff/spc_pause.toml --record`` and the own checks with the patched stage
+list and the new chain list. The try of the route with kept wires above ran
+beside its placement and was stopped before its route. A ``--release`` run
+of each configuration ran beside the target, after the sign-off that it
+repeats, at 4 and 6 threads.
+
+==================================  ==========  ==================================
+step                                minutes     result
+==================================  ==========  ==================================
+release 1.0 to the finished report  102.1       as in release 1.0.1
+release 1.0 ECO stage               69.8        +26.7 ps SS, +13.3 ps FF, 0 markers
+views, sign-off of ``spc``          25.7        ``SIGNOFF PASS spc: 29 passed``
+own checks, ``make formal``         9.0         all pass
+patched RTL synthesized             5.2         95,188 cells
+ECO, placement and global route     5.2         45 cells added, 89 nets changed
+ECO route, fill, extraction         66.5        0 markers, peak 33.0 GB
+final report and GDS                5.8
+views, sign-off of ``spc_pause``    28.7        ``SIGNOFF PASS spc_pause: 31 passed``
+own checks of release 1.1           5.2         all pass
+in all                              323.5       exit status 0
+==================================  ==========  ==================================
+
+The ECO repeated the hand run's figures at every step, from its cell count
+and changed nets to the extracted slacks, and its views equal the committed
+``views/release_1_1/`` byte for byte. Its route took 59 minutes, not 46,
+because the ``--release`` run of ``spc`` shared the machine with it.
+
+The two sign-offs inside the target ended::
+
+    SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS spc_pause: 31 passed; not applicable: antenna, levels, record
+
+``lock`` passed in both, and ``--record`` left ``runs/signoff.csv``
+unchanged, so every recorded figure of both configurations repeated. In
+``spc_pause``, ``frozen`` found 0 changes in ports, pins, pin order, outline,
+placement and clock tree, ``equiv`` proved 9,239 of 9,239 registers' next
+states equal to the patched RTL's synthesis, and the goals read 45 cells
+added and 0 moved, removed or resized. The own checks of release 1.1 gave
+the lines of the hand run, now from the run's own files::
 
     stage_balance: 0 failures, at least 533.4 ps (60% of 889 ps) at SS, extracted (6_final.spef)
+    PASS fanout: 0 of 6676 registers over 16 loads through buffers and inverters, most 16
     PASS clones: 1981 clones, 0 faults
     PASS slvt_share: 6.3% of 102841 logic cells (6517 SLVT), at most 32%; 6.2% of all 227453 cells with taps, fillers and decaps
     clock_figures: 0 failures, 9241 sinks of which 7 SRAM clock pins, late arrivals, extracted (6_final.spef, 6_final.spef)
     scan_shift: PASS chain 3: 72 bits out inverted after 1311 shifts
-    scan_shift: all 8 chains shift through, netlist build/sim/final.v
+    scan_shift: all 8 chains shift through, netlist build/sim_pause/final.v
     reset_x: PASS, control outputs known in 224 edges after both resets
+
+``signoff run signoff/spc.toml --release`` on the build ended ``SIGNOFF PASS
+spc: 30 passed; not applicable: frozen, antenna, levels, faults``. The first
+``--release`` run of ``spc_pause`` was started by a watcher that matched the
+sign-off's command in the shell of the make recipe, before ``make handoff``
+had written the views, so ``rebuilt`` stopped with ``there is no file
+build/handoff_pause/spc.lef`` and the run ended ``SIGNOFF FAIL spc_pause``
+on that check alone. It was run again once the views were written::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 254 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spc_pause: 32 passed; not applicable: antenna, levels
+
+Release 1.1 is therefore signed off on the build of ac973f0.
+
+The ECO's region, drawn by ``make pause-image`` from the run's two final DEF
+files, shows the 45 added cells in red and the 65 fill cells of the route in
+orange. Most of them stand in the rows south of the SRAMs, and the rest in
+the channels between them, with the SRAMs in grey:
+
+.. image:: pause_region.png
+
+What failed or went unchecked
+-----------------------------
+
+The hand run's first sign-off ended ``SIGNOFF FAIL`` on ``record`` alone,
+because the configuration had never been run with ``--record``. The first
+``--release`` run of ``spc_pause`` on the clean build failed ``rebuilt``
+because it started before the views were written, as told above. The ECO
+still routes the whole block, and a route with the unchanged wires kept was
+stopped before it ended, so whether it would have kept those wires unchanged
+was not seen. The three constant registers of release 1.0
+(``runs/release_1_0_1.rst``) are still in the database, since an ECO that
+removed them would change 1.0 cells.

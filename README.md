@@ -80,9 +80,11 @@ nothing to judge.
 
 Open:
 
-- The ECO still destroys every wire and routes the whole block, because the
-  three tries at routing only its nets failed (`runs/fourth_pass.rst`,
-  `runs/sixth_pass.rst`). It takes 48 minutes and 34.8 GB.
+- The ECO stages still destroy every wire and route the whole block, because
+  the tries at routing only their nets failed (`runs/fourth_pass.rst`,
+  `runs/sixth_pass.rst`) or, in release 1.1, saved neither time nor memory
+  (`runs/pause_eco.rst`). Each route takes 46 to 64 minutes and up to
+  34.8 GB.
 - The ECO's second round, which runs only when the first leaves a slew or
   capacitance miss, has run only once with a forced miss, and that result was
   not signed off (`runs/sixth_pass.rst`).
@@ -90,13 +92,12 @@ Open:
   value of `SPURS` comes near it (`runs/size_choice.rst`).
 - Three tracker registers hold a constant 1 on a tie cell and serve no
   function (`slot_rows[2]`, `lead_sum_i[24]` and `lead_sum_q[24]`,
-  `runs/release_1_0_1.rst`). They stay in the 1.0 database and are to be
-  taken out with the next functional change of the RTL.
+  `runs/release_1_0_1.rst`). They stay in the 1.0 database, and release
+  1.1 keeps them too, since its ECO changes no 1.0 cell.
 - The release 1.0 model lets a frame read an AXI write to its context row that
   the RTL holds for two cycles before the row read (DR-17 in
   `doc/design_review.rst`). No 1.0 run writes a row in that window, and the
   release 1.1 model is corrected.
-- Release 1.1 is not yet signed off (see below).
 
 ## Release 1.0
 
@@ -127,7 +128,7 @@ build then ended `SIGNOFF PASS spc: 30 passed; not applicable: frozen,
 antenna, levels, faults`, with `lock`, `rebuilt` and `record` among the
 passed checks. The release is signed off.
 
-## Release 1.1, not signed off
+## Release 1.1
 
 Release 1.1 adds a pause of each spur's gain update, so that software can hold
 one spur's gain while the others track (`CONTROL` bits 12:9 and `ID` version
@@ -144,19 +145,47 @@ for them.
 The layout ECO is `flow/eco_pause.tcl` and `flow/eco_pause_route.tcl`
 (`make eco-pause`, with `make pause-synth` for the resynthesized netlist that
 the equivalence check reads). It adds 45 cells on the release 1.0 database in
-fill sites near their loads, moves and resizes no 1.0 cell, stitches the six
-new flops into scan chain 3, and then routes the block again as the 1.0 ECO
-stage does (`runs/pause_eco.rst`). Run once by hand on a copy of the 1.0
-database, it routed with no marker. Its first whole sign-off failed only
-`record`, which needs a first run with `--record`. It proved the ECO's
-netlist equal to the resynthesized patched RTL, found no 1.0 cell moved,
-removed or resized and the pins and outline kept, and counted 45 cells added
-against a goal of at most 52, with setup +13.4 ps at SS and hold +11.7 ps at
-FF. A second run with `--record` ended `SIGNOFF PASS spc_pause: 30 passed`
-and wrote its figures into `runs/signoff.csv`. Every own check passed on the
-ECO's database. Its views are in
-`views/release_1_1/`, and its abstract equals release 1.0's. `make signoff`
-does not build the ECO yet, so release 1.1 is not signed off.
+fill sites near their loads, moves, resizes and removes no 1.0 cell,
+stitches the six new flops into scan chain 3, and then routes the block
+again as the 1.0 ECO stage does. A route that kept the unchanged wires still
+worked over the whole die, so it saved neither time nor memory
+(`runs/pause_eco.rst`). `make signoff` builds release 1.0, signs it off, and
+then builds and signs off release 1.1 on that database (`make
+signoff-pause`). Its views are in `views/release_1_1/`, and its abstract
+equals release 1.0's. `doc/integration.rst` says what changes for the top.
+
+One `make signoff THREADS=8` from a clean clone of ac973f0 built and signed
+off both releases in 323.5 minutes and ended with exit status 0
+(`runs/pause_eco.rst`). Release 1.0 repeated every recorded figure and
+ended `SIGNOFF PASS spc: 29 passed`. The ECO repeated the hand run's figures
+at every step, and its sign-off ended `SIGNOFF PASS spc_pause: 31 passed;
+not applicable: antenna, levels, record`, with `lock`, `frozen`, `equiv`,
+`rebuilt` and the goals among the passed checks. Every own script passed on
+both databases, and `make formal` passed. `--record` left
+`runs/signoff.csv` unchanged. On the same build, `signoff run
+signoff/spc.toml --release` ended `SIGNOFF PASS spc: 30 passed`, and
+`signoff run signoff/spc_pause.toml --release` ended `SIGNOFF PASS
+spc_pause: 32 passed; not applicable: antenna, levels`, with `record` among
+the passed checks, once it was started after the views had been written (a
+first start before them failed `rebuilt`). Release 1.1 is signed off. The region of the ECO is drawn in
+`runs/pause_region.png` (`make pause-image`).
+
+| target | bound | release 1.0.1 | release 1.1 | run, commit |
+| --- | --- | --- | --- | --- |
+| cells added, moved, removed, resized | at most 52, 0, 0, 0 | n/a | 45, 0, 0, 0 | `signoff` goals, ac973f0 |
+| ports, pins, pin order, outline, placement, clock tree | kept | n/a | 0 changes each | `signoff` frozen, ac973f0 |
+| equivalence with its synthesized RTL | every register | 9,233 of 9,233 | 9,239 of 9,239, patched RTL | `signoff` equiv, ac973f0 |
+| bench against the reference model | every run passes | 15 of 15 | 16 of 16, with the twelfth run `+test=pause` | `signoff`, ac973f0 |
+| setup at SS, routed, extracted | 0 | +26.7 ps (estimate) | +13.4 ps (estimate, context SRAM) | `signoff`, ac973f0 |
+| hold at FF, `func` and `shift` | 0 | +14.5 ps, +13.3 ps | +15.4 ps, +11.7 ps | `signoff`, ac973f0 |
+| static IR drop, SRAMs at 3 mW | 2% per rail | 1.34% VDD, 1.26% VSS | 1.34% VDD, 1.26% VSS (estimate) | `signoff`, ac973f0 |
+| power, workload at TT | none | 83.8 mW | 83.8 mW (estimate) | `signoff`, ac973f0 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | pass, pass | `signoff`, ac973f0 |
+| router markers, signal layers | 0, M1 to M7 | 0, M1 to M7 | 0, M1 to M7 (43,150 nets rerouted, counted on the hand run of 5dfd5d1) | `make eco-pause`, `signoff`, ac973f0 |
+| stage balance | 60% of the period | lowest 552.0 ps | lowest 550.3 ps | `make own-checks`, ac973f0 |
+| fanout with clones | 16 loads | pass, 1,981 clones | pass, 1,981 clones | `make own-checks`, ac973f0 |
+| SLVT share | at most 32% | 6.3% | 6.3% | `make own-checks`, ac973f0 |
+| scan shift, every chain | all shift through | 8 of 8 | 8 of 8, chain 3 at 1,311 flops | `make own-checks`, ac973f0 |
 
 ## Testing
 
@@ -226,6 +255,9 @@ check failing on planted faults, and `make images` draws the pictures in
 to a copy of the sources in `build/pause/`, `make pause-model` runs the
 patched model's own check, `make pause-synth` synthesizes the patched RTL, and
 `make eco-pause` builds the release 1.1 layout ECO on the 1.0 database.
+`make signoff` runs `make signoff-pause` after release 1.0, which builds the
+ECO, its views, its sign-off and the own checks of release 1.1, and
+`make pause-image` draws the ECO's region.
 
 ## Tools
 
