@@ -96,6 +96,8 @@ release_1_2 (5127152)      3_place         -102.1    -1,435.4    n/a      < 0.10
 release_1_2 (5127152)      4_cts           +26.9     0.0         +14.5    < 0.10    n/a    20,852
 release_1_2 (5127152)      5_1_grt         +29.5     0.0         +16.1    0         n/a    21,525
 release_1_2 (5127152)      6_final         -12.2     -41.8       +6.1     0         0      21,525
+release_1_2 (e434cd2)      6_final         -12.2     -41.8       +6.1     0         0      21,525
+release_1_2 (e434cd2)      6_0_eco         +23.7     0.0         +16.7    0         0      21,572
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:

@@ -5,7 +5,7 @@ CI aims at 20 minutes. A run of ``.ci/run`` from a clean clone with an empty
 HOME took 20.0 minutes at the change that landed as 8c3d966, against
 28.8 minutes at 7f58f7d, when CI still ran ``make place``. Four later runs
 took 21.3 to 24.9 minutes, three of them beside a detailed route or a
-placement on the same machine.
+placement on the same machine. Release 1.2 takes about 31 minutes.
 
 =======  ====================================================  =======
 commit   run                                                   minutes
@@ -16,7 +16,16 @@ commit   run                                                   minutes
 bf1d580  beside a placement                                    21.9
 6427ad5  nothing recorded beside it                            21.3
 a698708  with the release 1.1 checks, beside a detailed route  24.9
+5127152  release 1.2, beside a ``make signoff``                31.7
+e434cd2  release 1.2, the landing's own run                    30.6
 =======  ====================================================  =======
+
+With the release 1.2 netlist global placement takes longer. Its step took
+1,241 s in the CI run of 5127152 and 1,205 s in the ``make signoff`` of
+e434cd2, against 894 s in the ``make signoff`` of ac973f0 (release 1.1), and
+the placer's routability mode ran seven rounds before it reverted to the best
+one. CI is therefore about five minutes over the 25 minutes that it should
+stay near, and no change of the placement has been tried for it.
 
 The minutes of each step of the first two runs, from the flow's logs, are
 below. The sign-off of the RTL ends during synthesis in both, so it adds

@@ -128,61 +128,131 @@ still need them, so the step was not added to the flow.
 Routed release 1.2
 ------------------
 
-``make signoff THREADS=8`` from a clean clone of 5127152 (with the lock
-beside it) routed the block with no router marker. Its routed database
-before the ECO stage, with its extracted SPEF, gives::
+``make signoff THREADS=8`` from a clean clone of e434cd2 (with the lock beside
+it) routed the block with no router marker and ran the ECO stage, the views,
+the sign-off and the own checks. It repeated the database of the earlier run of
+5127152 at every stage from synthesis to the routed database, by the flow's
+checksums, since the two commits differ only in documents. The ECO stage added
+436 hold buffers and took the flow's timing from -12.2 ps of setup at SS and
++6.1 ps of hold at FF to +23.7 ps and +17.6 ps. On the ECO's database with its
+extracted SPEF ``make power-breakdown`` gives::
 
-    total 76.612 mW: internal 40.279, switching 14.213, leakage 1.120, SRAM allowance 21.000
+    total 76.664 mW: internal 40.307, switching 14.238, leakage 1.120, SRAM allowance 21.000
     Clock network (mW)             cells      power
-    buffers and inverters           1344      3.521
+    buffers and inverters           1344      3.522
     clock gates                       61      0.036
     register clock pins             9505      4.813
     Registers by clocking          flops   internal  switching    leakage      total
     gated                           6173      0.631      0.098      0.026      0.755
-    free-running                    3332      6.646      2.329      0.011      8.985
+    free-running                    3332      6.646      2.324      0.011      8.981
 
-That is 7.1 mW less than release 1.1 from the same target, and 2.4 mW under
-the target of 79.0 mW. Both routed databases, extracted, TT:
+The sign-off's own figure on the same database is ``power_mw=76.788``, which
+meets the goal of at most 79.0 mW with 2.2 mW to spare and is 7.0 mW under
+release 1.1. Both routed databases, extracted, TT, from ``make power-breakdown``
+(release 1.1 from ``make signoff`` of ac973f0, release 1.2 from the ECO's
+database of e434cd2):
 
 ==========================  ===========  ===========  ========
 unit                        1.1, mW      1.2, mW      change
 ==========================  ===========  ===========  ========
-channelizer lanes, 3        15.693       15.653       -0.040
-channelizer window          1.776        1.833        +0.057
-synthesizer lanes, 3        10.128       7.489        -2.639
-sample path                 1.305        1.107        -0.198
-tracker, all units          1.762        1.692        -0.070
-control and access          0.707        0.485        -0.222
+channelizer lanes, 3        15.693       15.687       -0.006
+channelizer window          1.776        1.835        +0.059
+synthesizer lanes, 3        10.128       7.497        -2.631
+sample path                 1.305        1.110        -0.195
+tracker, all units          1.762        1.694        -0.068
+control and access          0.707        0.489        -0.218
 clones                      2.126        1.732        -0.394
-clock tree                  7.118        3.521        -3.597
+clock tree                  7.118        3.522        -3.596
 SRAMs                       43.097       43.097       0.000
-total                       83.709       76.612       -7.097
+total                       83.709       76.664       -7.045
 ==========================  ===========  ===========  ========
 
 ==========================  ===========  ===========  ========
 group                       1.1, mW      1.2, mW      change
 ==========================  ===========  ===========  ========
 clock                       7.147        3.558        -3.589
-register                    10.753       9.740        -1.013
-combinational               22.712       20.216       -2.496
+register                    10.753       9.736        -1.017
+combinational               22.712       20.273       -2.439
 macro, with the allowance   43.097       43.097       0.000
 leakage, in the above       1.108        1.120        +0.012
 ==========================  ===========  ===========  ========
 
-The flow's timing of that database, before the ECO stage, was -12.2 ps of
-setup at SS (TNS -41.8 ps) and +6.1 ps of hold at FF. The ECO stage repairs
-such misses on the routed database. The run was placed at -102.1 ps with ideal
-clocks, against -36.1 ps for the baseline and +23.9 ps for a placement of the
-same RTL before the seed's low carry was moved, and the post-tree repair
-closed it to +26.9 ps.
+Power at SS
+-----------
+
+The sign-off's power and drop were run once at SS on the same build, with a
+scratch configuration that includes ``signoff/spc.toml`` and sets ``[power]``
+``corner = "SS"`` (``signoff run ... --only power,ir``)::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed, 605 s
+    figures: power_mw=72.464
+
+At SS the block draws 72.464 mW, of which 2.705 mW is leakage against
+1.123 mW at TT. The static drop at SS is 1.41% on VDD and 1.43% on VSS. These
+figures rest on the SRAMs' typical-only view with 3 mW added to each, so they
+are estimates.
+
+Clock-pin slew at TT
+--------------------
+
+The sign-off of that run failed ``clocks`` in both modes::
+
+    fail slew/func/TT: 142 ps (at most 60), u_tracker.frame_first$_SDFFE_PN1P__clone7/CLK; 138 of 9505 pins over
+    fail slew/shift/TT: 142 ps (at most 60), u_tracker.frame_first$_SDFFE_PN1P__clone7/CLK; 138 of 9505 pins over
+
+Release 1.1 had 37.3 ps at the worst clock pin. The slews were read again
+with OpenSTA at TT on the sign-off's parasitics, by the net that drives each
+pin, and the 138 pins fall into two groups:
+
+==================================================  ========  ==============  ==========
+driver                                              cell      pins over       worst, ps
+==================================================  ========  ==============  ==========
+five leaf buffers of ``clk_regs`` and two of the    BUFx4f    102 of 155      72.4
+reciprocal's result clock
+two branches of the take clones' gated clock        BUFx12    18 of 31        72.5
+one branch of the frame clones' gated clock         BUFx12    7 of 15         85.3
+a repair buffer on another branch of that clock     BUFx16f   11 of 11        142.0
+(``wire14170``)
+==================================================  ========  ==============  ==========
+
+The first group is the change to the tree's leaves: a BUFx4f that drives up to
+24 flops within 60 um reaches 60 to 72 ps at TT once the net is routed. The
+second group comes from the clock gates on the broadcast registers. The clones
+of the switch take and the frame flags share their source's gated clock, and
+they are spread across the block, so the tree builder gave that small net a
+few BUFx12 branches that each cross tens of microns. One of them was then
+lengthened by a long-wire repair buffer whose 12 flops span 72 by 73 um.
+
+The clock tree variants were judged at the clock tree stage by power and by
+setup and hold, and the clock-pin slew was not read there. It cannot be read
+there with the flow's estimate either, which gives at most 33.4 ps on the
+clock tree database of this run. Global-route parasitics show the miss, with
+237 pins over and a worst of 146.8 ps, so a fix can be judged at global route.
+Two tree settings (clusters of 16 within 40 um on BUFx4f, and BUFx6f leaves
+over clusters of 24) were started on this run's placement and had not reached
+global route when this was written. Neither addresses the gated branches of
+the clones, which need their own buffering.
+
+The two ``clocks`` items stand in ``signoff/pending`` with their figures.
+Every other check of the sign-off passed, apart from ``rebuilt``, which failed
+only because ``views/release_1_2/`` did not exist at e434cd2. The views that
+this run wrote were then committed (2234234), and
+``signoff run signoff/spc.toml --only lock,rebuilt`` at that commit on the same
+build passed both checks, with ``views/spc.lef`` equal to the run's abstract.
+The run took 296 minutes, ``--record`` wrote its figures to
+``runs/signoff.csv``, and every own script and ``make formal`` passed: stage
+balance (lowest ``gain`` 629.3 ps), fanout (at most 16, 2,201 clones), SLVT
+share (6.4%), scan shift through all eight chains and the four-state reset
+check.
 
 What failed or went unchecked
 -----------------------------
 
-The sign-off of the release 1.2 run, its power at SS, the own checks on the
-ECO's database and the hand-off views had not finished when this record was
-written, so the sign-off's own power figure and every target of release 1.0
-on the 1.2 database are still open. The figures here come from
-``make power-breakdown``, which reads 0.12 mW under ``signoff`` on release 1.1.
-The placed figures rest on estimated parasitics and ideal clocks, and every
-SRAM figure on the typical-only SRAM view, so all of them are estimates.
+Release 1.2 is not signed off. The clock-pin slew at TT fails, and a new tree
+needs a new run from the clock tree stage. The placed timing of the design is
+-102.1 ps with ideal clocks, against the -45 ps that the placed goal of release
+1.0 asked, although the tree and the ECO stage closed it. The figures here
+rest on the typical-only SRAM view, and the placed figures also on estimated
+parasitics and ideal clocks, so all of them are estimates. ``make power-breakdown``
+reads 0.12 mW under ``signoff`` on both releases.

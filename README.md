@@ -82,15 +82,23 @@ hierarchy has nothing to judge.
 
 Open:
 
-- Release 1.2, a power recovery on the release 1.1 function, is in progress
-  and not signed off. Its target is `power_mw` at most 79.0 mW at TT on the
-  bench's sustained workload, against 83.8 mW (estimate) in release 1.1. From
-  9492096 the sources hold the release 1.1 function (`ID` version 2), and
-  `signoff/spc.toml` is the sign-off configuration of release 1.2. The
-  `make signoff` of 5127152 routed the block with no router marker, and
-  `make power-breakdown` reads 76.6 mW (estimate) on its routed database
-  before the ECO stage (`runs/power_recovery.rst`). Its sign-off had not
-  finished when this was written.
+- Release 1.2, a power recovery on the release 1.1 function, is not signed
+  off. From 9492096 the sources hold the release 1.1 function (`ID` version
+  2), and `signoff/spc.toml` is the sign-off configuration of release 1.2.
+  One `make signoff THREADS=8` from a clean clone of e434cd2 routed it with no
+  router marker, and its sign-off read `power_mw=76.788` at TT (estimate),
+  under the goal of at most 79.0 mW and 7.0 mW under release 1.1, with setup
+  +23.7 ps at SS and hold +16.7 ps. It ended `SIGNOFF FAIL spc: 28 passed;
+  failed: clocks, rebuilt`. The clock-pin slew at TT reached 142 ps against
+  60 ps at 138 of 9,505 pins, under the smaller leaf buffers of the new tree
+  and on the gated branches of the take and frame clones. Both `clocks` items
+  stand in `signoff/pending`. `rebuilt` failed because the release 1.2 views
+  were not yet committed, and the views of that run are now in
+  `views/release_1_2/`. A new tree needs a run from the clock tree stage
+  (`runs/power_recovery.rst`).
+- CI took 30.6 minutes at the landing of e434cd2, against the 25 minutes
+  aimed at, because global placement of the release 1.2 netlist takes about
+  five minutes longer than that of release 1.1 (`runs/ci_timing.rst`).
 - The ECO stages still destroy every wire and route the whole block, because
   the tries at routing only their nets failed (`runs/fourth_pass.rst`,
   `runs/sixth_pass.rst`) or, in release 1.1, saved neither time nor memory
@@ -119,7 +127,7 @@ Open:
 | 1.0 | 53ab6cf | `make signoff` at 53ab6cf | `runs/sixth_pass.rst` | `SIGNOFF PASS spc: 29 passed` with `--release`. It does not sign off from every clean clone, because the Liberty timing groups can come out in another order, and 1.0.1 replaces it. |
 | 1.0.1 | 0ee372f | `make signoff` at 0ee372f | `runs/release_1_0_1.rst` | `SIGNOFF PASS spc: 29 passed`, and `SIGNOFF PASS spc: 30 passed` with `--release` |
 | 1.1 | dddbe23, which signs off the build of ac973f0 | `make signoff` at ac973f0, which builds and signs off 1.0 and then 1.1 | `runs/pause_eco.rst` | `SIGNOFF PASS spc: 29 passed` and `SIGNOFF PASS spc_pause: 31 passed`, and 30 and 32 passed with `--release` |
-| 1.2 | main, in progress | `make signoff` at main | `runs/power_recovery.rst` | not signed off |
+| 1.2 | main, in progress | `make signoff` at main | `runs/power_recovery.rst` | not signed off: `make signoff` of e434cd2 ended `SIGNOFF FAIL spc: 28 passed; failed: clocks, rebuilt`, with the clock-pin slew at TT open |
 
 The full sign-off lines, the figures of release 1.0.1 and what each release
 changed are in `runs/releases.rst`.
