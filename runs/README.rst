@@ -19,7 +19,8 @@ nets, and its routed row the slack of ``signoff run signoff/spc_pause.toml``,
 with hold the worse of both modes. The power_recovery rows are the baseline of
 release 1.2 (the release 1.1 function in the sources) and the variants judged
 on it, each row below it a change on that baseline, described in
-``power_recovery.rst``. Area is that of cells, taps and macros as
+``power_recovery.rst``. The two rows after release_1_2 (e434cd2) are tree
+settings built on that run's placement. Area is that of cells, taps and macros as
 ``report_design_area`` gives it.
 
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
@@ -98,6 +99,8 @@ release_1_2 (5127152)      5_1_grt         +29.5     0.0         +16.1    0     
 release_1_2 (5127152)      6_final         -12.2     -41.8       +6.1     0         0      21,525
 release_1_2 (e434cd2)      6_final         -12.2     -41.8       +6.1     0         0      21,525
 release_1_2 (e434cd2)      6_0_eco         +23.7     0.0         +16.7    0         0      21,572
+leaves of 16 in 40 um      5_1_grt         +29.7     0.0         +16.1    0         n/a    21,563
+BUFx6f leaves of 24        5_1_grt         +28.6     0.0         +20.0    0         n/a    21,537
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:

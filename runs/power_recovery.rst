@@ -229,10 +229,27 @@ setup and hold, and the clock-pin slew was not read there. It cannot be read
 there with the flow's estimate either, which gives at most 33.4 ps on the
 clock tree database of this run. Global-route parasitics show the miss, with
 237 pins over and a worst of 146.8 ps, so a fix can be judged at global route.
-Two tree settings (clusters of 16 within 40 um on BUFx4f, and BUFx6f leaves
-over clusters of 24) were started on this run's placement and had not reached
-global route when this was written. Neither addresses the gated branches of
-the clones, which need their own buffering.
+Two tree settings were then built on this run's placement and read the same
+way at global route:
+
+=========================================  ===========  ==========  ==========  ==========
+tree                                       pins over    worst, ps   power, mW   setup, ps
+=========================================  ===========  ==========  ==========  ==========
+BUFx4f leaves over 24 flops in 60 um       237          146.8       76.769      +29.5
+BUFx4f leaves over 16 flops in 40 um       46           143.8       76.956      +29.7
+BUFx6f leaves over 24 flops in 60 um       47           144.0       not read    +28.6
+=========================================  ===========  ==========  ==========  ==========
+
+Power is from ``make power-breakdown`` on the global-route database with
+placement parasitics, and setup is the flow's at SS. Either setting clears
+the leaf buffers, and neither clears the gated branches of the take and frame
+clones. The long-wire buffer ``wire14170`` is added by the tree builder's
+``-repair_clock_nets`` in both, because the Liberty slew limit of 320 ps that it
+repairs to is far above the sign-off's 60 ps at TT. On this run's pins the
+slew at SS is 1.02 to 1.46 times that at TT, the low end on pins where the wire
+dominates, so a clock-path slew limit of 60 ps at SS in the flow's constraints
+would keep every pin under the sign-off's limit. These branches need their own
+buffering before a new run.
 
 The two ``clocks`` items stand in ``signoff/pending`` with their figures.
 Every other check of the sign-off passed, apart from ``rebuilt``, which failed
@@ -240,6 +257,10 @@ only because ``views/release_1_2/`` did not exist at e434cd2. The views that
 this run wrote were then committed (2234234), and
 ``signoff run signoff/spc.toml --only lock,rebuilt`` at that commit on the same
 build passed both checks, with ``views/spc.lef`` equal to the run's abstract.
+A whole ``signoff run signoff/spc.toml`` at ff656be, with the two pending rows,
+then ended ``SIGNOFF OPEN spc (not signed off): 30 passed; open: clocks; not
+applicable: frozen, antenna, levels`` on that build, with ``record`` passing
+against the figures that the run had written.
 The run took 296 minutes, ``--record`` wrote its figures to
 ``runs/signoff.csv``, and every own script and ``make formal`` passed: stage
 balance (lowest ``gain`` 629.3 ps), fanout (at most 16, 2,201 clones), SLVT

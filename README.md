@@ -94,8 +94,9 @@ Open:
   and on the gated branches of the take and frame clones. Both `clocks` items
   stand in `signoff/pending`. `rebuilt` failed because the release 1.2 views
   were not yet committed, and the views of that run are now in
-  `views/release_1_2/`. A new tree needs a run from the clock tree stage
-  (`runs/power_recovery.rst`).
+  `views/release_1_2/`. With them and the pending rows, `signoff` at ff656be
+  on the same build ended `SIGNOFF OPEN spc: 30 passed; open: clocks`. A new
+  tree needs a run from the clock tree stage (`runs/power_recovery.rst`).
 - CI took 30.6 minutes at the landing of e434cd2, against the 25 minutes
   aimed at, because global placement of the release 1.2 netlist takes about
   five minutes longer than that of release 1.1 (`runs/ci_timing.rst`).
@@ -127,7 +128,7 @@ Open:
 | 1.0 | 53ab6cf | `make signoff` at 53ab6cf | `runs/sixth_pass.rst` | `SIGNOFF PASS spc: 29 passed` with `--release`. It does not sign off from every clean clone, because the Liberty timing groups can come out in another order, and 1.0.1 replaces it. |
 | 1.0.1 | 0ee372f | `make signoff` at 0ee372f | `runs/release_1_0_1.rst` | `SIGNOFF PASS spc: 29 passed`, and `SIGNOFF PASS spc: 30 passed` with `--release` |
 | 1.1 | dddbe23, which signs off the build of ac973f0 | `make signoff` at ac973f0, which builds and signs off 1.0 and then 1.1 | `runs/pause_eco.rst` | `SIGNOFF PASS spc: 29 passed` and `SIGNOFF PASS spc_pause: 31 passed`, and 30 and 32 passed with `--release` |
-| 1.2 | main, in progress | `make signoff` at main | `runs/power_recovery.rst` | not signed off: `make signoff` of e434cd2 ended `SIGNOFF FAIL spc: 28 passed; failed: clocks, rebuilt`, with the clock-pin slew at TT open |
+| 1.2 | main, in progress | `make signoff` at main | `runs/power_recovery.rst` | not signed off: `make signoff` of e434cd2 ended `SIGNOFF FAIL spc: 28 passed; failed: clocks, rebuilt`, and `SIGNOFF OPEN spc: 30 passed; open: clocks` at ff656be with the views |
 
 The full sign-off lines, the figures of release 1.0.1 and what each release
 changed are in `runs/releases.rst`.
