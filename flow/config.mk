@@ -62,13 +62,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 # clock tree and repair
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# The tree's leaf buffers are BUFx4f over clusters of up to 24 flops. With the
-# builder's own choice of BUFx12 over about ten flops each, the tree drew 7.2 mW
-# at TT, more than half of it in the leaf buffers. CTS_BUF_LIST still names the
+# The tree's leaf buffers are BUFx4f over clusters of up to 16 flops within
+# 40 um. With the builder's own choice of BUFx12 over about ten flops each, the
+# tree drew 7.2 mW at TT, more than half of it in the leaf buffers. Clusters of
+# 24 within 60 um saved 0.2 mW more but reached 79 ps of clock-pin slew at TT
+# after global routing, over the kit's 60 ps. CTS_BUF_LIST still names the
 # buffer that the post-tree step puts at the SRAMs and on aclk.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-	-sink_clustering_buffer BUFx4f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 60
+	-sink_clustering_buffer BUFx4f_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

@@ -2,6 +2,129 @@ source $::env(FLOW_DIR)/geometry.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
 
+# The builder leaves some clock nets with more than 16 register clock pins,
+# or with their driver far from them (the last level of the small gated
+# trees, and the long-wire buffers of -repair_clock_nets). After global
+# routing those reached 60 to 144 ps of slew at TT, where sign-off allows
+# 60 ps at a clock pin, while nets of at most 16 pins within 40 um of
+# half-perimeter, driver included, stayed under 45 ps. The pins of each such
+# net are divided into groups of at most 16 within 30 um, and each group gets
+# a BUFx4f at its centre on the net that fed the old driver, so the tree
+# keeps its depth.
+proc pin_box {pins} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc pin_span {pins} {
+  lassign [pin_box $pins] x0 y0 x1 y1
+  return [microns [expr {$x1 - $x0 + $y1 - $y0}]]
+}
+
+proc pin_groups {pins size span} {
+  if {[llength $pins] <= $size && [pin_span $pins] <= $span} {
+    return [list $pins]
+  }
+  lassign [pin_box $pins] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [pin_groups [lrange $sorted 0 $half-1] $size $span] \
+    [pin_groups [lrange $sorted $half end] $size $span]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_clock_buffer {master buffer_name net_name x y parent} {
+  set buffer [odb::dbInst_create $::block $master $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set split_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set split_nets {}
+foreach net [$::block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [list $iterm {*}[inst_centre $inst]]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set reach [concat $pins [list [list $driver {*}[inst_centre [$driver getInst]]]]]
+  if {[llength $pins] > 16 || [pin_span $reach] > 40.0} {
+    lappend split_nets $net
+  }
+}
+
+# The builder's dummy loads (inverters with no output) balanced the
+# capacitance of the old net and are taken out with it. Other loads, such as
+# the next buffer of a delay chain, stay on the old driver.
+set split_index 0
+foreach net $split_nets {
+  set driver [$net getFirstOutput]
+  set old_buffer [$driver getInst]
+  set parent [[$old_buffer findITerm A] getNet]
+  set pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [list $iterm {*}[inst_centre $inst]]
+    } elseif {[string match INV* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      odb::dbInst_destroy $inst
+    } else {
+      incr others
+    }
+  }
+  set groups [pin_groups $pins 16 30.0]
+  puts "[$net getName] from [$old_buffer getName] ([[$old_buffer getMaster] getName]):\
+    [llength $pins] pins over [format %.1f [pin_span $pins]] um in [llength $groups] groups"
+
+  foreach group $groups {
+    set xs [lmap pin $group {lindex $pin 1}]
+    set ys [lmap pin $group {lindex $pin 2}]
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]) - [$split_buffer getWidth] / 2}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]) - [$split_buffer getHeight] / 2}]
+    set group_net [add_clock_buffer $split_buffer clock_split_buffer_$split_index clock_split_$split_index $x $y $parent]
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr split_index
+  }
+  if {!$others} {
+    odb::dbInst_destroy $old_buffer
+    odb::dbNet_destroy $net
+  }
+}
+puts "[llength $split_nets] clock nets split into $split_index groups"
+
 # ungated leaf nets of clk, reached from the port through tree buffers only
 set leaves {}
 set pending [list [$::block findNet clk]]
@@ -68,13 +191,7 @@ foreach pin $sram_clock_pins {
   }
   set y [expr {min($pin_y, [$macro_box yMax] - [$clock_buffer getHeight])}]
 
-  set buffer [odb::dbInst_create $::block $clock_buffer sram_clock_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+  set net [add_clock_buffer $clock_buffer sram_clock_buffer_$index sram_clock_$index $x $y $parent]
   $pin connect $net
   puts "[$macro getName] clocked from [$parent getName], [format %.1f [microns $best]] um from its leaf buffer"
   incr index
