@@ -567,8 +567,16 @@ start indices, the pending and state gains of the plan control, the take of a
 switch, the tracker's frame and control state and the add-back's lookup index.
 A clone shares the clock pin of its original, so it sits behind the same gate.
 
-The leaf buffers of the ``clk`` tree are BUFx4f over clusters of up to 24
-flip-flops, and the upper levels are BUFx12. Each SRAM has a BUFx12 of its own.
+The leaf buffers of the ``clk`` tree are BUFx4f over clusters of up to 16
+flip-flops within 40 um, and the upper levels are BUFx12. Each SRAM has a
+BUFx12 of its own. After the tree is built, every clock net that drives more
+than 16 register clock pins, or whose pins and driver span more than 40 um of
+half-perimeter, is divided into groups of at most 16 pins within 30 um. Each
+group is driven by a BUFx4f at its centre from the net that fed the old
+driver, so the tree keeps its depth. Most of these nets are the last level of
+the small trees behind the clock gates, whose registers and clones are spread
+across the block. The rule keeps the slew at every register clock pin under
+the 60 ps that sign-off allows at TT.
 
 Every flip-flop is a scan flip-flop. The kit's scan flop has only an inverted
 output, so the chains invert. Chains 0 to 6 are on ``clk`` and chain 7 on

@@ -19,7 +19,7 @@ nets, and its routed row the slack of ``signoff run signoff/spc_pause.toml``,
 with hold the worse of both modes. The power_recovery rows are the baseline of
 release 1.2 (the release 1.1 function in the sources) and the variants judged
 on it, each row below it a change on that baseline, described in
-``power_recovery.rst``. The two rows after release_1_2 (e434cd2) are tree
+``power_recovery.rst``. The six rows after release_1_2 (e434cd2) are tree
 settings built on that run's placement. Area is that of cells, taps and macros as
 ``report_design_area`` gives it.
 
@@ -101,6 +101,10 @@ release_1_2 (e434cd2)      6_final         -12.2     -41.8       +6.1     0     
 release_1_2 (e434cd2)      6_0_eco         +23.7     0.0         +16.7    0         0      21,572
 leaves of 16 in 40 um      5_1_grt         +29.7     0.0         +16.1    0         n/a    21,563
 BUFx6f leaves of 24        5_1_grt         +28.6     0.0         +20.0    0         n/a    21,537
+nets split by span         4_cts           +12.9     0.0         +17.4    < 0.10    n/a    20,866
+nets split by span         5_1_grt         +20.1     0.0         +17.1    0         n/a    21,581
+split, no dummy loads      4_cts           +14.4     0.0         +13.4    < 0.10    n/a    20,802
+split, no dummy loads      5_1_grt (fail)  n/a       n/a         n/a      n/a       n/a    n/a
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:

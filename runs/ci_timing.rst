@@ -18,14 +18,17 @@ bf1d580  beside a placement                                    21.9
 a698708  with the release 1.1 checks, beside a detailed route  24.9
 5127152  release 1.2, beside a ``make signoff``                31.7
 e434cd2  release 1.2, the landing's own run                    30.6
+f33b978  release 1.2, the landing's own run                    21.8
 =======  ====================================================  =======
 
 With the release 1.2 netlist global placement takes longer. Its step took
 1,241 s in the CI run of 5127152 and 1,205 s in the ``make signoff`` of
 e434cd2, against 894 s in the ``make signoff`` of ac973f0 (release 1.1), and
 the placer's routability mode ran seven rounds before it reverted to the best
-one. CI is therefore about five minutes over the 25 minutes that it should
-stay near, and no change of the placement has been tried for it.
+one. The landing of f33b978, with the same netlist and placement settings,
+then took 21.8 minutes (1,309 s), so the two landings of release 1.2 differ
+by nine minutes with nothing changed that CI builds. The steps of the
+f33b978 run were not read, and no change of the placement has been tried.
 
 The minutes of each step of the first two runs, from the flow's logs, are
 below. The sign-off of the RTL ends during synthesis in both, so it adds

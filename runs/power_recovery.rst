@@ -267,6 +267,43 @@ balance (lowest ``gain`` 629.3 ps), fanout (at most 16, 2,201 clones), SLVT
 share (6.4%), scan shift through all eight chains and the four-state reset
 check.
 
+Clock nets split by span
+------------------------
+
+The slews of the global-route database of the tree with clusters of 16 were
+read again by net, with the position of each driver. Every net over 60 ps
+either drove more than 16 register clock pins or had its driver far from its
+pins. The bottom buffers of the small gated trees sit at the branch points of
+the builder's H-tree, so a net with its driver spans up to 100 um of
+half-perimeter. The long-wire buffer ``wire14170`` drove 11 flops over 143 um.
+Nets of at most 16 pins within 40 um, driver included, stayed under 45 ps.
+
+The post-tree step of ``flow/cts.tcl`` therefore splits every clock net that
+breaks that rule. Its register clock pins are divided by halving along the
+longer side until each group has at most 16 pins within 30 um, and each group
+gets a BUFx4f at its centre, driven from the net that fed the old buffer. The
+old buffer goes unless it also drives the next buffer of a delay chain, and
+the builder's dummy loads on the split net go with it. The tree keeps its
+depth, so the split pins move only by the difference between the buffers. On
+the placement of e434cd2 the step split 62 nets into 151 groups:
+
+=========================================  ===========  ==========  ==========  ==========  ==========
+tree, at global route                      pins over    worst, ps   power, mW   setup, ps   hold, ps
+=========================================  ===========  ==========  ==========  ==========  ==========
+BUFx4f leaves over 24 flops in 60 um       237          146.8       76.769      +29.5       +16.1
+BUFx4f leaves over 16 flops in 40 um       46           143.8       76.956      +29.7       +16.1
+the same, with the nets split by span      0            53.9        77.039      +20.1       +17.1
+=========================================  ===========  ==========  ==========  ==========  ==========
+
+Slew is read at TT on global-route parasitics, which gave 85.7 ps where the
+sign-off later read 72.5 ps on the same pin. Setup is the flow's at SS and
+hold the flow's at FF. The setup loss lies on one endpoint, the S4 output
+register ``u_sample_path.saturated`` at +20.1 ps, and the next endpoint is at
++29.7 ps as before. The same tree built without the dummy loads
+(``-dont_use_dummy_load``) passed its first global route without overflow and
+then stopped with ``GRT-0116`` in the incremental route after
+``repair_design``, and it was not read further.
+
 What failed or went unchecked
 -----------------------------
 
