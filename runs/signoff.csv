@@ -3,19 +3,19 @@ spc,bench_cycles,10421
 spc,bench_gain_latency_cycles,18
 spc,bench_sample_latency_cycles,4
 spc,bench_samples_per_cycle,2
-spc,cell_area_um2,14445.9
+spc,cell_area_um2,14492.4
 spc,core_area_um2,35709.7
 spc,die_area_um2,36542.3
 spc,die_aspect,1.39426
 spc,excepted_endpoints,0
 spc,exceptions,2
-spc,hold_slack_ns,0.016705
+spc,hold_slack_ns,0.016161
 spc,period_ns,0.889
-spc,power_mw,76.7876
-spc,setup_slack_ns,0.023703
+spc,power_mw,77.0436
+spc,setup_slack_ns,0.026346
 spc,synth_cells,96763
 spc,timed_endpoints,40144
-spc,wire_length_um,595996
+spc,wire_length_um,596612
 spc_pause,bench_cycles,10421
 spc_pause,bench_gain_latency_cycles,18
 spc_pause,bench_sample_latency_cycles,4
