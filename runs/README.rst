@@ -105,6 +105,11 @@ nets split by span         4_cts           +12.9     0.0         +17.4    < 0.10
 nets split by span         5_1_grt         +20.1     0.0         +17.1    0         n/a    21,581
 split, no dummy loads      4_cts           +14.4     0.0         +13.4    < 0.10    n/a    20,802
 split, no dummy loads      5_1_grt (fail)  n/a       n/a         n/a      n/a       n/a    n/a
+release_1_2 (df09552)      3_place         -102.1    -1,435.4    n/a      < 0.10    n/a    20,620
+release_1_2 (df09552)      4_cts           +12.9     0.0         +17.4    < 0.10    n/a    20,866
+release_1_2 (df09552)      5_1_grt         +20.1     0.0         +17.1    0         n/a    21,581
+release_1_2 (df09552)      6_final         -21.9     -634.5      +8.1     0         0      21,581
+release_1_2 (df09552)      6_0_eco         +26.3     0.0         +16.2    0         0      21,618
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -154,8 +159,10 @@ Records:
   ``SIGNOFF PASS``.
 - ``power_recovery.rst``: the power breakdown of release 1.1, the clock gates,
   the tone digits taken from the gains and the smaller clock tree leaves of
-  release 1.2, each with its measured gain, and what was dropped.
-- ``releases.rst``: what releases 1.0, 1.0.1 and 1.1 hand off, the run and
+  release 1.2, each with its measured gain, what was dropped, the clock-pin
+  slew miss and the split of clock nets that fixed it, and the sign-off of
+  release 1.2.
+- ``releases.rst``: what releases 1.0, 1.0.1, 1.1 and 1.2 hand off, the run and
   sign-off lines of each, and the targets table of release 1.0.1.
 - ``ci_timing.rst``: the minutes of ``.ci/run`` at each timed commit, and of
   each step before and after CI stopped at global placement.
@@ -183,6 +190,8 @@ Pictures of the current placement, made by ``make images``:
   against the M2 to M7 tracks, blue below half, green at 70%, yellow at 85%
   and red at all of them, with the macro outlines in white.
 
-``routed_layout.png``, the finished layout of the release 1.0 database, is
-described in ``releases.rst``, and ``pause_region.png``, the region of the
-release 1.1 ECO, in ``pause_eco.rst``.
+``routed_layout.png`` is the finished layout of the release 1.2 database,
+drawn by ``scripts/placement_maps.tcl`` and ``scripts/layout_images.py`` from
+the ECO database of the ``make signoff`` of df09552 (``power_recovery.rst``),
+and ``pause_region.png``, the region of the release 1.1 ECO, is described in
+``pause_eco.rst``.

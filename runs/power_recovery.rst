@@ -148,48 +148,51 @@ extracted SPEF ``make power-breakdown`` gives::
 
 The sign-off's own figure on the same database is ``power_mw=76.788``, which
 meets the goal of at most 79.0 mW with 2.2 mW to spare and is 7.0 mW under
-release 1.1. Both routed databases, extracted, TT, from ``make power-breakdown``
-(release 1.1 from ``make signoff`` of ac973f0, release 1.2 from the ECO's
-database of e434cd2):
+release 1.1. The routed databases below are all extracted and read at TT
+with ``make power-breakdown``: release 1.1 from ``make signoff`` of ac973f0,
+and release 1.2 from the ECO's databases of e434cd2 and of the signed-off run
+of df09552 (section Release 1.2 signed off). The change is from release 1.1 to
+df09552.
 
-==========================  ===========  ===========  ========
-unit                        1.1, mW      1.2, mW      change
-==========================  ===========  ===========  ========
-channelizer lanes, 3        15.693       15.687       -0.006
-channelizer window          1.776        1.835        +0.059
-synthesizer lanes, 3        10.128       7.497        -2.631
-sample path                 1.305        1.110        -0.195
-tracker, all units          1.762        1.694        -0.068
-control and access          0.707        0.489        -0.218
-clones                      2.126        1.732        -0.394
-clock tree                  7.118        3.522        -3.596
-SRAMs                       43.097       43.097       0.000
-total                       83.709       76.664       -7.045
-==========================  ===========  ===========  ========
+==========================  ===========  ===========  ===========  ========
+unit                        1.1, mW      e434cd2      df09552      change
+==========================  ===========  ===========  ===========  ========
+channelizer lanes, 3        15.693       15.687       15.679       -0.014
+channelizer window          1.776        1.835        1.831        +0.055
+synthesizer lanes, 3        10.128       7.497        7.477        -2.651
+sample path                 1.305        1.110        1.118        -0.187
+tracker, all units          1.762        1.694        1.702        -0.060
+control and access          0.707        0.489        0.483        -0.224
+clones                      2.126        1.732        1.713        -0.413
+clock tree                  7.118        3.522        3.819        -3.299
+SRAMs                       43.097       43.097       43.097       0.000
+total                       83.709       76.664       76.921       -6.788
+==========================  ===========  ===========  ===========  ========
 
-==========================  ===========  ===========  ========
-group                       1.1, mW      1.2, mW      change
-==========================  ===========  ===========  ========
-clock                       7.147        3.558        -3.589
-register                    10.753       9.736        -1.017
-combinational               22.712       20.273       -2.439
-macro, with the allowance   43.097       43.097       0.000
-leakage, in the above       1.108        1.120        +0.012
-==========================  ===========  ===========  ========
+==========================  ===========  ===========  ===========  ========
+group                       1.1, mW      e434cd2      df09552      change
+==========================  ===========  ===========  ===========  ========
+clock                       7.147        3.558        3.855        -3.292
+register                    10.753       9.736        9.633        -1.120
+combinational               22.712       20.273       20.336       -2.376
+macro, with the allowance   43.097       43.097       43.097       0.000
+leakage, in the above       1.108        1.120        1.120        +0.012
+==========================  ===========  ===========  ===========  ========
 
 Power at SS
 -----------
 
-The sign-off's power and drop were run once at SS on the same build, with a
-scratch configuration that includes ``signoff/spc.toml`` and sets ``[power]``
-``corner = "SS"`` (``signoff run ... --only power,ir``)::
+The sign-off's power and drop were run once at SS on the build of the
+signed-off release (df09552), with a scratch configuration that includes
+``signoff/spc.toml`` and sets ``[power]`` ``corner = "SS"``
+(``signoff run ... --only power,ir``)::
 
-    PASS  power        4 of 4 items passed
-    PASS  ir           2 of 2 items passed, 605 s
-    figures: power_mw=72.464
+    PASS  ir           2 of 2 items passed, 411 s
+    figures: power_mw=72.653
 
-At SS the block draws 72.464 mW, of which 2.705 mW is leakage against
-1.123 mW at TT. The static drop at SS is 1.41% on VDD and 1.43% on VSS. These
+At SS the block draws 72.653 mW, of which 2.703 mW is leakage against
+1.122 mW at TT. The static drop at SS is 1.39% on VDD and 1.43% on VSS. The
+same run on the build of e434cd2 gave 72.464 mW and 1.41% and 1.43%. These
 figures rest on the SRAMs' typical-only view with 3 mW added to each, so they
 are estimates.
 
@@ -304,13 +307,85 @@ register ``u_sample_path.saturated`` at +20.1 ps, and the next endpoint is at
 then stopped with ``GRT-0116`` in the incremental route after
 ``repair_design``, and it was not read further.
 
+Release 1.2 signed off
+----------------------
+
+``make signoff THREADS=8`` from a clean clone of df09552, which holds the
+split, took 196 minutes. It repeated the placement of e434cd2 (the same
+``3_place.odb``) and the tree and global route read above. Detailed routing
+ended with no marker, and the routed database read -21.9 ps of setup at SS
+before the ECO stage, which resized 84 cells, added 342 hold buffers and
+routed again with no marker::
+
+    before the ECO
+    corner slow setup WNS   -21.9 TNS    -634.5  hold WNS    -4.5 TNS      -4.5 ps
+    after ECO round 1
+    corner slow setup WNS    26.3 TNS       0.0  hold WNS    24.0 TNS       0.0 ps
+    corner fast setup WNS   226.4 TNS       0.0  hold WNS    16.2 TNS       0.0 ps
+
+Its sign-off failed on two kinds of item only. ``rebuilt`` compared the new
+Liberty views with those of e434cd2, and ``clocks`` reported both pending
+rows, under which nothing failed any more::
+
+    FAIL  rebuilt      1 of 3 items passed
+    FAIL  clocks       16 of 18 items passed
+            fail pending/slew/func/TT: nothing fails under the pending row spc:clocks:slew/func/TT: remove the row
+    figures: ... power_mw=77.044 ... setup_slack_ns=0.026346 hold_slack_ns=0.016161 ...
+    SIGNOFF FAIL spc (not signed off): 28 passed; failed: clocks, rebuilt; not applicable: frozen, antenna, levels, record
+
+The views of that run were committed and the rows taken out of
+``signoff/pending`` (73dd558). On the same build at that commit the whole
+sign-off and the release bars both passed, with ``record`` holding the
+figures to those that the run had written::
+
+    $ signoff run signoff/spc.toml -j 6 --out build/signoff_final
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spc: 31 passed; not applicable: frozen, antenna, levels
+    $ signoff run signoff/spc.toml --release -j 6 --out build/signoff_release
+    SIGNOFF PASS spc: 31 passed; not applicable: frozen, antenna, levels
+
+Every own script and ``make formal`` passed in the run.
+
+==================================  ========================  ========================
+figure                              e434cd2                   df09552
+==================================  ========================  ========================
+power at TT, workload               76.788 mW                 77.044 mW
+setup at SS                         +23.7 ps                  +26.3 ps
+hold at FF, ``func`` and ``shift``  +17.6 ps, +16.7 ps        +16.2 ps, +16.2 ps
+clock-pin slew at TT                142 ps, 138 pins over 60  42.6 ps, 0 pins over
+port register skew at SS            16.9 ps (at most 44.5)    23.0 ps (at most 44.5)
+static drop at TT, VDD and VSS      1.31%, 1.23%              1.15%, 1.18%
+stage balance, lowest stage         629.3 ps                  657.5 ps (``gain``)
+clones, SLVT share                  2,201, 6.4%               2,201, 6.4%
+cell area                           14,445.9 um2              14,492.4 um2
+==================================  ========================  ========================
+
+The split costs 0.26 mW at TT against the tree of e434cd2, so the release
+keeps 6.8 mW of the 7.0 mW that the power changes took out of release 1.1.
+On the ECO's database with its SPEF, ``make power-breakdown`` gives 76.921 mW,
+and the clock tree's buffers and inverters take 3.819 mW in 1,572 cells
+against 3.522 mW in 1,344 cells for e434cd2::
+
+    total 76.921 mW: internal 40.470, switching 14.331, leakage 1.120, SRAM allowance 21.000
+    Clock network (mW)             cells      power
+    buffers and inverters           1572      3.819
+    clock gates                       61      0.035
+    register clock pins             9505      4.735
+
 What failed or went unchecked
 -----------------------------
 
-Release 1.2 is not signed off. The clock-pin slew at TT fails, and a new tree
-needs a new run from the clock tree stage. The placed timing of the design is
--102.1 ps with ideal clocks, against the -45 ps that the placed goal of release
-1.0 asked, although the tree and the ECO stage closed it. The figures here
-rest on the typical-only SRAM view, and the placed figures also on estimated
-parasitics and ideal clocks, so all of them are estimates. ``make power-breakdown``
-reads 0.12 mW under ``signoff`` on both releases.
+The clean run of df09552 did not end ``SIGNOFF PASS`` by itself, because the
+views and pending rows that it compared belonged to the tree of e434cd2. The
+passing sign-off is the later one at 73dd558 on the same build, and no clean
+run of 73dd558 has been made. The split was judged on one placement, at
+global route, for slew, power, setup and hold. The tree without dummy loads
+was not read past its failed global route. The project's own clock-slew
+check measures nothing, because the constraints set no clock-path transition
+limit, so the clock-pin slew rests on the sign-off's ``clocks`` check at TT.
+The placed timing of the design is -102.1 ps with ideal clocks, against the
+-45 ps that the placed goal of release 1.0 asked, although the tree and the
+ECO stage closed it. The figures here rest on the typical-only SRAM view, and
+the placed figures also on estimated parasitics and ideal clocks, so all of
+them are estimates. ``make power-breakdown`` reads 0.12 mW under ``signoff``
+on both releases.

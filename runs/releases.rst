@@ -1,5 +1,5 @@
-Releases 1.0, 1.0.1 and 1.1
-===========================
+Releases 1.0 to 1.2
+===================
 
 Each release hands off the database of one ``make signoff`` run. The run
 records named below hold the tool's own lines, and ``runs/signoff.csv`` holds
@@ -17,9 +17,9 @@ byte for byte. A later clean run of 005d958 wrote the timing groups of
 (``release_1_0_1.rst``). Release 1.0 therefore does not sign off from every
 clean clone, and release 1.0.1 replaces it.
 
-The layout picture of the README, ``routed_layout.png``, is the finished
-layout of that run after its ECO stage, which release 1.0.1 hands off
-unchanged. It shows the two mirrored macro columns on the west side with
+Until release 1.2 the layout picture of the README, ``routed_layout.png``,
+was the finished layout of that run after its ECO stage, which release 1.0.1
+hands off unchanged. It shows the two mirrored macro columns on the west side with
 their channel, the history column in the centre, and the M9 supply straps.
 
 Release 1.0.1
@@ -179,3 +179,17 @@ Three tracker registers hold a constant 1 on a tie cell and serve no function
 (``slot_rows[2]``, ``lead_sum_i[24]`` and ``lead_sum_q[24]``,
 ``release_1_0_1.rst``). They stay in the 1.0 database, and release 1.1 keeps
 them too, because its ECO changes no 1.0 cell.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of release 1.1 and draws 77.0 mW at TT on the
+bench's workload, against 83.8 mW. It hands off the ECO database of
+``make signoff`` at df09552, whose views are committed at 73dd558
+(``power_recovery.rst``). That run's own sign-off ended ``SIGNOFF FAIL spc:
+28 passed; failed: clocks, rebuilt``, because the views and pending list that
+it compared were still those of the tree of e434cd2. On the same build at
+73dd558, ``signoff run signoff/spc.toml`` and
+``signoff run signoff/spc.toml --release`` both ended ``SIGNOFF PASS spc:
+31 passed; not applicable: frozen, antenna, levels``. Its targets
+table is in the README.
