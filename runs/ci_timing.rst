@@ -19,6 +19,7 @@ a698708  with the release 1.1 checks, beside a detailed route  24.9
 5127152  release 1.2, beside a ``make signoff``                31.7
 e434cd2  release 1.2, the landing's own run                    30.6
 f33b978  release 1.2, the landing's own run                    21.8
+9015992  release 1.2, ``.ci/run`` outside CI, clean clone      18.9
 =======  ====================================================  =======
 
 With the release 1.2 netlist global placement takes longer. Its step took
@@ -26,8 +27,9 @@ With the release 1.2 netlist global placement takes longer. Its step took
 e434cd2, against 894 s in the ``make signoff`` of ac973f0 (release 1.1), and
 the placer's routability mode ran seven rounds before it reverted to the best
 one. The landing of f33b978, with the same netlist and placement settings,
-then took 21.8 minutes (1,309 s), so the two landings of release 1.2 differ
-by nine minutes with nothing changed that CI builds. The steps of the
+then took 21.8 minutes (1,309 s), and a run of ``.ci/run`` on a clean clone
+of 9015992 took 18.9 minutes, so the runs of release 1.2 differ by up to
+twelve minutes with nothing changed that CI builds. The steps of the
 f33b978 run were not read, and no change of the placement has been tried.
 
 The minutes of each step of the first two runs, from the flow's logs, are

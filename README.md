@@ -50,7 +50,7 @@ committed (`runs/power_recovery.rst`).
 | fanout with clones | 16 loads through buffers | pass, 2,201 clones | `make own-checks`, df09552 |
 | SLVT share | at most 32% | 6.4% | `make own-checks`, df09552 |
 | scan shift, every chain | all shift through | 8 of 8 | `make own-checks`, df09552 |
-| utilization | 54% at the floorplan | 53.7% at the floorplan, 60.5% routed | `make signoff`, `make own-checks`, df09552 |
+| utilization | 54% at the floorplan | 55.1% at the floorplan, 60.5% routed | `make ci` at 9015992, `make own-checks` of df09552 |
 | outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, df09552 |
 | placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 96,763 synthesized, 104,747 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, df09552 |
 
@@ -83,10 +83,11 @@ Open:
   itself ended `SIGNOFF FAIL` on `rebuilt` and on the two pending rows of the
   earlier tree, and the sign-off that passes is the later one on the same
   build. No clean run of 73dd558 or later has been made.
-- CI took 30.6 minutes at the landing of e434cd2 and 21.8 minutes at the
-  landing of f33b978 with nothing changed that CI builds. Global placement of
-  the release 1.2 netlist takes about five minutes longer than that of
-  release 1.1 (`runs/ci_timing.rst`).
+- CI took 30.6 minutes at the landing of e434cd2, 21.8 minutes at the
+  landing of f33b978 and 18.9 minutes in a run of `.ci/run` on a clean clone
+  of 9015992, with nothing changed that CI builds. Global placement of the
+  release 1.2 netlist takes about five minutes longer than that of release
+  1.1 (`runs/ci_timing.rst`).
 - The ECO stages still destroy every wire and route the whole block, because
   the tries at routing only their nets failed (`runs/fourth_pass.rst`,
   `runs/sixth_pass.rst`) or, in release 1.1, saved neither time nor memory
