@@ -475,9 +475,10 @@ supply and power       same pins and grid, lower power
 register port          none
 =====================  ===========================================================
 
-The figures below come from the ``make signoff`` of df09552, the signed-off
-build of release 1.2, whose views are committed in ``views/release_1_2/`` (run
-record Release 1.2: power recovery).
+The figures below come from the ``make signoff`` of df09552, whose views are
+committed in ``views/release_1_2/``. The signed-off build of release 1.2, the
+``make signoff`` of 1aae5ca, repeated its database and views (run record
+Release 1.2: power recovery).
 
 The sign-off reads 77.0 mW at TT on the bench's workload, against 83.8 mW for
 release 1.1, and 72.7 mW at SS. The static drop at TT is 1.15% on VDD and

@@ -110,6 +110,11 @@ release_1_2 (df09552)      4_cts           +12.9     0.0         +17.4    < 0.10
 release_1_2 (df09552)      5_1_grt         +20.1     0.0         +17.1    0         n/a    21,581
 release_1_2 (df09552)      6_final         -21.9     -634.5      +8.1     0         0      21,581
 release_1_2 (df09552)      6_0_eco         +26.3     0.0         +16.2    0         0      21,618
+release_1_2 (1aae5ca)      3_place         -102.1    -1,435.4    n/a      < 0.10    n/a    20,620
+release_1_2 (1aae5ca)      4_cts           +12.9     0.0         +17.4    < 0.10    n/a    20,866
+release_1_2 (1aae5ca)      5_1_grt         +20.1     0.0         +17.1    0         n/a    21,581
+release_1_2 (1aae5ca)      6_final         -21.9     -634.5      +8.1     0         0      21,581
+release_1_2 (1aae5ca)      6_0_eco         +26.3     0.0         +16.2    0         0      21,618
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:

@@ -346,6 +346,32 @@ figures to those that the run had written::
 
 Every own script and ``make formal`` passed in the run.
 
+``make signoff THREADS=8`` from a clean clone of 1aae5ca, which holds those
+views and the empty pending list, took 194 minutes and ended with status 0.
+Its ``3_place.odb``, ``4_cts.odb``, ``6_final.odb`` and ECO database are
+byte for byte those of the run of df09552, and its ``runs/signoff.csv`` came
+out unchanged. The ``record`` check writes the figures in a ``--record`` run
+and compares nothing, so it counts as not applicable there. The ``--release``
+run on the same build compared them::
+
+    $ make signoff THREADS=8
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 647 s
+    figures: ... power_mw=77.044 ... setup_slack_ns=0.026346 hold_slack_ns=0.016161 ...
+    SIGNOFF PASS spc: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS fanout: 0 of 6947 registers over 16 loads through buffers and inverters, most 16 (u_sample_path.switch_take$_DFF_P__clone17)
+    PASS slvt_share: 6.4% of 104747 logic cells (6685 SLVT), at most 32%; 6.1% of all 228773 cells with taps, fillers and decaps
+    scan_shift: PASS chain 7: 72 bits out after 92 shifts
+    reset_x: PASS, control outputs known in 224 edges after both resets
+    $ signoff run signoff/spc.toml --release -j 8 --out build/signoff_release
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spc: 31 passed; not applicable: frozen, antenna, levels
+
+Every stage-balance row passed, with the lowest at 657.5 ps (``gain``), the
+own ``clock_figures`` script read 0 failures at 9,512 sinks, and
+``make formal`` passed, with both of its planted faults rejected. The release
+run took 20 minutes.
+
 ==================================  ========================  ========================
 figure                              e434cd2                   df09552
 ==================================  ========================  ========================
@@ -377,8 +403,9 @@ What failed or went unchecked
 
 The clean run of df09552 did not end ``SIGNOFF PASS`` by itself, because the
 views and pending rows that it compared belonged to the tree of e434cd2. The
-passing sign-off is the later one at 73dd558 on the same build, and no clean
-run of 73dd558 has been made. The split was judged on one placement, at
+clean run of 1aae5ca, with its views committed, passed. The power and drop at
+SS were read on the build of df09552 and not again on that of 1aae5ca, whose
+database is the same. The split was judged on one placement, at
 global route, for slew, power, setup and hold. The tree without dummy loads
 was not read past its failed global route. The project's own clock-slew
 check measures nothing, because the constraints set no clock-path transition

@@ -185,11 +185,12 @@ Release 1.2
 
 Release 1.2 keeps the function of release 1.1 and draws 77.0 mW at TT on the
 bench's workload, against 83.8 mW. It hands off the ECO database of
-``make signoff`` at df09552, whose views are committed at 73dd558
-(``power_recovery.rst``). That run's own sign-off ended ``SIGNOFF FAIL spc:
-28 passed; failed: clocks, rebuilt``, because the views and pending list that
-it compared were still those of the tree of e434cd2. On the same build at
-73dd558, ``signoff run signoff/spc.toml`` and
-``signoff run signoff/spc.toml --release`` both ended ``SIGNOFF PASS spc:
-31 passed; not applicable: frozen, antenna, levels``. Its targets
-table is in the README.
+``make signoff`` at 1aae5ca (``power_recovery.rst``). That run ended
+``SIGNOFF PASS spc: 30 passed; not applicable: frozen, antenna, levels,
+record`` with every own script and ``make formal`` passing, and
+``signoff run signoff/spc.toml --release`` on its build ended ``SIGNOFF PASS
+spc: 31 passed; not applicable: frozen, antenna, levels``. It repeated the
+database of the earlier run of df09552, whose own sign-off had ended
+``SIGNOFF FAIL spc: 28 passed; failed: clocks, rebuilt`` because the views
+and pending list that it compared were still those of the tree of e434cd2.
+Its targets table is in the README.

@@ -25,44 +25,44 @@ latency of 4 cycles, a gain latency of 18 cycles and a die of
 
 The signed-off release is 1.2, a power recovery on the function of release
 1.1. Its figures come from one `make signoff THREADS=8` from a clean clone of
-df09552 and from `signoff` at 73dd558 on that build, after its views were
-committed (`runs/power_recovery.rst`).
+1aae5ca, which ended `SIGNOFF PASS` with every own script passing, and from
+`signoff run signoff/spc.toml --release` on that build
+(`runs/power_recovery.rst`).
 
 | target | bound | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput | 2 samples a cycle | 2 | bench `+test=workload`, df09552 |
-| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, df09552 |
-| bin dump to synthesizer | 18 cycles, bound 23 | 18 | bench `+test=workload`, df09552 |
-| bench against the reference model | every run passes | 16 of 16, with the twelfth run `+test=pause` | `signoff`, df09552 |
-| coverage of lines and branches | 90% | 99.65% and 99.34% | `signoff`, df09552 |
-| mutants, all and control | 85% and 70% | 30 of 30, 19 of 20 (104 proved equivalent by `make formal`) | `signoff`, df09552 |
-| equivalence with its synthesized RTL | every register | 9,510 of 9,510 | `signoff` equiv, df09552 |
-| setup at SS, routed, extracted | 0 | +26.3 ps (estimate) | `signoff`, df09552 |
-| hold at FF, routed, extracted | 0 | +16.2 ps in `func` and in `shift` | `signoff`, df09552 |
-| slew, capacitance | Liberty limits | pass, worst slew 313.3 ps against 320 ps at FF, worst load 16.6 fF against 23.0 fF | `signoff`, df09552 |
-| clock-pin slew, port register skew | `signoff` clocks | pass, 42.6 ps at TT against 60 ps, 23.0 ps against 44.5 ps at SS | `signoff`, df09552 |
-| router markers, signal layers | 0, M1 to M7 | 0, M1 to M7 | `make signoff`, `signoff`, df09552 |
-| static IR drop, SRAMs at 3 mW | 2% per rail | 1.15% VDD, 1.18% VSS at TT, 1.39% and 1.43% at SS (estimates) | `signoff`, df09552; at SS `signoff` with `[power]` `corner = "SS"` on the same build |
-| power, workload at 1.125 GHz | at most 79.0 mW at TT | 77.0 mW at TT, 72.7 mW at SS (estimates, typical-only SRAM view) | `signoff` goals, df09552 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, df09552 |
-| hand-off views | equal to the run's | LEF equal to `views/spc.lef`, Liberty at SS and FF in `views/release_1_2/` | `signoff` rebuilt, 73dd558 |
-| stage balance | 60% of the period on every datapath stage | pass, lowest 657.5 ps | `make own-checks`, df09552 |
-| fanout with clones | 16 loads through buffers | pass, 2,201 clones | `make own-checks`, df09552 |
-| SLVT share | at most 32% | 6.4% | `make own-checks`, df09552 |
-| scan shift, every chain | all shift through | 8 of 8 | `make own-checks`, df09552 |
-| utilization | 54% at the floorplan | 55.1% at the floorplan, 60.5% routed | `make ci` at 9015992, `make own-checks` of df09552 |
-| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, df09552 |
-| placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 96,763 synthesized, 104,747 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, df09552 |
+| throughput | 2 samples a cycle | 2 | bench `+test=workload`, 1aae5ca |
+| input register to output register | at most 4 cycles | 4 | bench `+test=workload`, 1aae5ca |
+| bin dump to synthesizer | 18 cycles, bound 23 | 18 | bench `+test=workload`, 1aae5ca |
+| bench against the reference model | every run passes | 16 of 16, with the twelfth run `+test=pause` | `signoff`, 1aae5ca |
+| coverage of lines and branches | 90% | 99.65% and 99.34% | `signoff`, 1aae5ca |
+| mutants, all and control | 85% and 70% | 30 of 30, 19 of 20 (104 proved equivalent by `make formal`) | `signoff`, 1aae5ca |
+| equivalence with its synthesized RTL | every register | 9,510 of 9,510 | `signoff` equiv, 1aae5ca |
+| setup at SS, routed, extracted | 0 | +26.3 ps (estimate) | `signoff`, 1aae5ca |
+| hold at FF, routed, extracted | 0 | +16.2 ps in `func` and in `shift` | `signoff`, 1aae5ca |
+| slew, capacitance | Liberty limits | pass, worst slew 313.3 ps against 320 ps at FF, worst load 16.6 fF against 23.0 fF | `signoff`, 1aae5ca |
+| clock-pin slew, port register skew | `signoff` clocks | pass, 42.6 ps at TT against 60 ps, 23.0 ps against 44.5 ps at SS | `signoff`, 1aae5ca |
+| router markers, signal layers | 0, M1 to M7 | 0, M1 to M7 | `make signoff`, `signoff`, 1aae5ca |
+| static IR drop, SRAMs at 3 mW | 2% per rail | 1.15% VDD, 1.18% VSS at TT, 1.39% and 1.43% at SS (estimates) | `signoff`, 1aae5ca; at SS `signoff` with `[power]` `corner = "SS"` on the build of df09552, whose database is the same |
+| power, workload at 1.125 GHz | at most 79.0 mW at TT | 77.0 mW at TT, 72.7 mW at SS (estimates, typical-only SRAM view) | `signoff` goals, 1aae5ca; at SS as for the drop |
+| DRC and LVS | no class beyond a stock block's | pass, pass | `signoff`, 1aae5ca |
+| hand-off views | equal to the run's | LEF equal to `views/spc.lef`, Liberty at SS and FF in `views/release_1_2/` | `signoff` rebuilt, 1aae5ca |
+| stage balance | 60% of the period on every datapath stage | pass, lowest 657.5 ps | `make own-checks`, 1aae5ca |
+| fanout with clones | 16 loads through buffers | pass, 2,201 clones | `make own-checks`, 1aae5ca |
+| SLVT share | at most 32% | 6.4% | `make own-checks`, 1aae5ca |
+| scan shift, every chain | all shift through | 8 of 8 | `make own-checks`, 1aae5ca |
+| utilization | 54% at the floorplan | 55.1% at the floorplan, 60.5% routed | `make ci` at 9015992, `make own-checks` of 1aae5ca |
+| outline | about 1.4:1, long side east | 161.892 x 225.720 um die (1.394), 36,542 um2 | `signoff` goals, 1aae5ca |
+| placed cells | about 95,000 synthesized (corrected from 50,000 placed) | 96,763 synthesized, 104,747 logic cells routed without taps, fill and decaps | `signoff`, `make own-checks`, 1aae5ca |
 
 The latencies and throughput come from the bench's measurement at the ports.
 Every timing figure that touches an SRAM rests on the macros' typical-only view
-with its 10% derate, so it is an estimate. The run's own sign-off ended
-`SIGNOFF FAIL spc: 28 passed; failed: clocks, rebuilt`, because its views and
-pending list were those of the earlier tree. With both committed,
-`signoff run signoff/spc.toml` and its `--release` run at 73dd558 on the same
-build each ended `SIGNOFF PASS spc: 31 passed; not applicable: frozen,
-antenna, levels`. Every own script and `make formal` passed in the run, which took
-196 minutes.
+with its 10% derate, so it is an estimate. The run took 194 minutes and ended
+`SIGNOFF PASS spc: 30 passed; not applicable: frozen, antenna, levels,
+record`, and `make formal` passed in it. The `--release` run on the same build
+ended `SIGNOFF PASS spc: 31 passed; not applicable: frozen, antenna, levels`.
+The run repeated the placement, routing and ECO database of the earlier run of
+df09552, whose figures and views are the same.
 
 ## What is closed and what is open
 
@@ -79,10 +79,6 @@ nothing to judge.
 
 Open:
 
-- The views of release 1.2 were committed after its run, so the clean run
-  itself ended `SIGNOFF FAIL` on `rebuilt` and on the two pending rows of the
-  earlier tree, and the sign-off that passes is the later one on the same
-  build. No clean run of 73dd558 or later has been made.
 - CI took 30.6 minutes at the landing of e434cd2, 21.8 minutes at the
   landing of f33b978 and 18.9 minutes in a run of `.ci/run` on a clean clone
   of 9015992, with nothing changed that CI builds. Global placement of the
@@ -113,7 +109,7 @@ Open:
 | 1.0 | 53ab6cf | `make signoff` at 53ab6cf | `runs/sixth_pass.rst` | `SIGNOFF PASS spc: 29 passed` with `--release`. It does not sign off from every clean clone, because the Liberty timing groups can come out in another order, and 1.0.1 replaces it. |
 | 1.0.1 | 0ee372f | `make signoff` at 0ee372f | `runs/release_1_0_1.rst` | `SIGNOFF PASS spc: 29 passed`, and `SIGNOFF PASS spc: 30 passed` with `--release` |
 | 1.1 | dddbe23, which signs off the build of ac973f0 | `make signoff` at ac973f0, which builds and signs off 1.0 and then 1.1 | `runs/pause_eco.rst` | `SIGNOFF PASS spc: 29 passed` and `SIGNOFF PASS spc_pause: 31 passed`, and 30 and 32 passed with `--release` |
-| 1.2 | 73dd558, which signs off the build of df09552 | `make signoff` at df09552 | `runs/power_recovery.rst` | `SIGNOFF PASS spc: 31 passed` at 73dd558, and the same with `--release` |
+| 1.2 | 1aae5ca | `make signoff` at 1aae5ca | `runs/power_recovery.rst` | `SIGNOFF PASS spc: 30 passed`, and `SIGNOFF PASS spc: 31 passed` with `--release` |
 
 The full sign-off lines, the figures of release 1.0.1 and what each release
 changed are in `runs/releases.rst`.
