@@ -39,7 +39,7 @@ pins                           count  edge   place
 ``smp_i_*``, ``smp_o_*``       68     east   5.1 to 220.6 um above the south edge, 3.216 um
                                              apart, in the frozen order
 ``clk``                        1      north  about 140.0 um from the west edge
-AXI, ``aclk``, resets, scan    134    west   5.95 to 88.94 um above the south edge, 0.624 um
+AXI, ``aclk``, resets, scan    134    west   5.47 to 88.49 um above the south edge, 0.624 um
                                              apart
 ``VDD``, ``VSS``               2      top    eight M9 straps each, across the whole core height
 =============================  =====  =====  ==================================================
@@ -198,15 +198,17 @@ reset          clock     minimum length    clears
 
 ``rst_n`` must last two ``clk`` cycles so that an ``aclk`` edge always sees
 it. The core enters and leaves reset one edge after the port, through one
-register. The input register and the AXI ready signals take ``rst_n`` straight
-from the port, so no pair and no access is accepted while it is low. While it
-is asserted the sample outputs are invalid and the slave holds
-``s_axi_awready`` and ``s_axi_arready`` low. An AXI access whose response has
-not been raised when ``rst_n`` is first seen low is carried out after the
-release. An access already answered keeps its response, and the reset then
-clears its register effect. The output register still loads the pair of the
-edge at which ``rst_n`` is first seen low. ``rst_n`` alone does not reset the
-AXI slave.
+register. The input register takes ``rst_n`` straight from the port, so no
+pair is accepted while it is low. While it is asserted the sample outputs are
+invalid. The slave samples ``rst_n`` at ``aclk`` edges and holds its ready
+signals low in every ``aclk`` cycle that begins with ``rst_n`` low, so an
+access whose ready rose at the ``aclk`` edge before ``rst_n`` falls is still
+accepted at the next ``aclk`` edge, and it is carried out after the release.
+An AXI access whose response has not been raised when ``rst_n`` is first seen
+low is carried out after the release. An access already answered keeps its
+response, and the reset then clears its register effect. The output register
+still loads the pair of the edge at which ``rst_n`` is first seen low.
+``rst_n`` alone does not reset the AXI slave.
 
 ``aresetn`` alone abandons the access in flight, whose SRAM or register write
 may still land in the ``clk`` cycle after the ``aclk`` edge that sees the

@@ -59,13 +59,17 @@ low.
 AXI4-Lite behaviour
 -------------------
 
-The slave handles one access at a time. A write is accepted in one cycle with
-``s_axi_awready`` and ``s_axi_wready`` both high, once address and data are both
-valid. The ready signals are registered, so they rise one ``aclk`` cycle after
-the valid signals are seen. When a write and a read are valid in the same cycle the write goes
-first. The low two address bits are ignored, and the write strobes are
-honoured on every writable word. Writes to reserved bits are ignored, and
-reads of them return zero.
+The slave handles one access at a time. A write counts as valid once address
+and data are both valid, and it is accepted in one cycle with
+``s_axi_awready`` and ``s_axi_wready`` both high. The ready signals are
+registered, so they rise one ``aclk`` cycle after the valid signals are seen.
+When a write and a read are valid in the same cycle the write goes first, so a
+read goes first while only one of the write's address and data is valid. After
+a response is taken, the slave sees valid signals again from the next ``aclk``
+edge, so the next access is accepted two ``aclk`` cycles after the response at
+the earliest. The low two address bits are ignored, and the write strobes are
+honoured on every writable word. Writes to reserved bits are ignored, and reads
+of them return zero.
 
 An access to an address outside the map, a write to a read-only word and a
 refused ``SELECT`` write complete with ``SLVERR``. Such a write changes nothing,
@@ -98,7 +102,7 @@ offset   name            access  reset        fields
 0x08     ``SELECT``      R/W     0            [7:0] plan, [13:8] range
 0x0C     ``STATUS``      R/W1C   0            see below
 0x10     ``FRAME``       R       0            bins of the active plan dumped, saturating
-0x14     ``SATURATED``   R/W     0            output pairs with a saturated sample, saturating
+0x14     ``SATURATED``   R/W     0            output pairs in which the subtraction clipped a sample, saturating
 =======  ==============  ======  ===========  ================================================
 
 The version in ``ID`` is 1 in release 1.0 and 2 in release 1.1. Release 1.1
@@ -166,7 +170,8 @@ Context table
 -------------
 
 Range r occupies 64 bytes at 0x8000 + 64 r, four words for each spur s at
-16 s. Words 0 to 7 are in the first macro and 8 to 15 in the second.
+16 s. Words 0 to 7 are in the first macro and 8 to 15 in the second. Words of
+spurs at or beyond ``SPURS`` are stored and ignored.
 
 ======  =======  ===================================================
 word    bits     field
@@ -198,7 +203,7 @@ AXI read and a frame on one context row     the read returns the row as last wri
 range fetch and a frame on one row          the fetch waits for the write-back
 AXI and a plan fetch on the spur table      cannot meet, the select write holds the port
 ``SELECT`` write and a sync                 a sync at or after the arming edge takes the switch, an earlier one does not
-``SELECT`` write while a switch is pending  the new select replaces the pending one
+``SELECT`` write while a switch is pending  the new select replaces the pending one from the second ``clk`` edge after its handshake. A sync captured earlier takes the pending switch, and the new select's range is then compared with the range that the switch made active
 AXI read of history and the tracker         the read waits for a free cycle
 AXI write to the armed range's row          stored, the pending gains are those fetched
 ``CONTROL`` write and a frame               the frame takes every field from the value before the write or every field from the value after it, order free

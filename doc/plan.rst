@@ -342,7 +342,7 @@ D + 4 to D + 5              determinant, one slot a cycle
 D + 6 to D + 9              reciprocal
 D + 10 to D + 13            numerators and estimate
 D + 13 + j                  gain update of slot j
-D + 14 + SPURS or earlier   context row written back
+D + 14 + SPURS              context row written back, both macros at this edge
 D + 15 + SPURS              new applied gains in the synthesizer
 ==========================  ==================================================
 
@@ -388,8 +388,9 @@ accepted write to the switch.
 When a switch takes effect on pair T0:
 
 - every phase restarts from the new start phases at pair T0;
-- the gains of pair T0 on are the rounded gain states ``round(g, 16)`` that the
-  fetch read from the range's row, and zero for disabled spurs;
+- the gains of pair T0 on are the applied gains ``sat(round(g, 16), 12)`` of the
+  gain states that the fetch read from the range's row, and zero for disabled
+  spurs;
 - the bin schedule restarts, so bin 0 covers pairs T0 to T0 + 63 and dumps at
   T0 + 71;
 - every window restarts, and the first frame treats the row's ``S`` as zero.
@@ -436,20 +437,20 @@ Both resets are active low and synchronous.
 
 ``rst_n`` resets the core through one register, because its 445 ps budget
 leaves too little of the cycle to reach every flop. The core therefore enters
-and leaves reset one edge after the port. The input register and the AXI ready
-signals take ``rst_n`` straight from the port, so no pair and no access is
-accepted while it is low, and the pair captured at the release edge is carried
-through normally. The output register still loads the pair of the edge at which
-``rst_n`` is first seen low. The core reset covers the sample path, the
-synthesizer (phases and gains zero, no active plan), the channelizer, the tracker (window restart and the
-flag that clears ``S``), the plan control, the control and status registers,
-the arbiter and the datapath's SRAM accesses. It must be held for at least two
-``clk`` cycles, so that an ``aclk`` edge always sees it. While it is asserted
-the slave holds ``s_axi_awready`` and ``s_axi_arready`` low, and the sample
-outputs are invalid. An AXI access whose response has not been raised when ``rst_n``
-is first seen low is carried out after ``rst_n`` is released. An access already
-answered keeps its response, and the reset then clears its register effect. SRAM contents
-are not cleared.
+and leaves reset one edge after the port. The input register takes ``rst_n``
+straight from the port, so no pair is accepted while it is low, and the pair
+captured at the release edge is carried through normally. The output register
+still loads the pair of the edge at which ``rst_n`` is first seen low. The core
+reset covers the sample path, the synthesizer (phases and gains zero, no active
+plan), the channelizer, the tracker (window restart and the flag that clears
+``S``), the plan control, the control and status registers, the arbiter and the
+datapath's SRAM accesses. It must be held for at least two ``clk`` cycles, so
+that an ``aclk`` edge always sees it. While it is asserted the sample outputs
+are invalid. An AXI access whose response has not been raised when ``rst_n`` is
+first seen low is carried out after ``rst_n`` is released. An access already
+answered keeps its response, and the reset then clears its register effect.
+SRAM contents are not cleared. A frame's write-back lands whole if ``rst_n`` is
+first seen low at D + 13 + ``SPURS`` or later, and not at all if earlier.
 
 The take of a switch is registered with the input pair and copied across the
 east strip, so it is cleared by a reset register of its own rather than through
@@ -469,9 +470,12 @@ arbiter carry on.
 Both resets together clear everything above. The sample port takes a pair in
 the first cycle after ``rst_n`` is released. The slave samples ``rst_n`` at
 ``aclk`` edges and holds its ready signals low in every ``aclk`` cycle that
-begins with ``rst_n`` low. An access presented in the first ``aclk`` cycle after
-either reset is released is accepted at the end of the second, because the ready
-signals are registered.
+begins with ``rst_n`` low, so an access whose ready rose at the ``aclk`` edge
+before ``rst_n`` falls is still accepted at the next ``aclk`` edge, and it is
+carried out after the release. An access presented in the first ``aclk`` cycle
+after either reset is released is accepted at the end of the second, because the
+ready signals are registered. An access held valid through ``rst_n`` is accepted
+at the end of the first ``aclk`` cycle that begins with ``rst_n`` high.
 
 Sizes and margins
 -----------------
