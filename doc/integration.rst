@@ -149,8 +149,9 @@ Both clocks come from the same PLL, and their rising edges are aligned, so
 every other ``clk`` edge is also an ``aclk`` edge. The pair is timed as
 synchronous, and every crossing between them relies on that alignment. The
 top must deliver the two clocks to the ``clk`` and ``aclk`` pins with their
-edges aligned. The macro needs no phase signal, because its ``clk`` logic
-finds the ``aclk`` phase from a flop that toggles on ``aclk``. Inside the
+edges aligned, within the offsets given below. The macro needs no phase
+signal, because its ``clk`` logic finds the ``aclk`` phase from a flop that
+toggles on ``aclk``. Inside the
 macro, buffers at the ``aclk`` port delay the small ``aclk`` tree until its
 flops are clocked within 10 ps of the mean arrival of ``clk`` at its flops.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip
@@ -178,6 +179,39 @@ of at most 37.2 ps, and passed both. The Liberty views carry this insertion in t
 arcs. The top's registers on paths to and from the macro's ports are balanced
 against the mean arrival at the macro's registers, because the port budgets
 below are counted from there.
+
+The constraints create both clocks at their own pins with no offset between
+them, and the Liberty views carry only each clock's insertion delay, so a
+chip-level timing run does not see the paths between the two clocks inside the
+macro. These are the SRAM address and write data from the ``aclk`` request
+registers, the ``aclk`` phase flop that ``clk`` samples, the response registers
+that ``aclk`` samples, and ``rst_n`` into the ``aclk`` ready registers. Any
+offset between the two clock pins comes straight out of their slack. When
+``aclk`` arrives at its pin later than ``clk`` by d, d comes off the setup slack
+of the ``aclk``-to-``clk`` paths and off the hold slack of the ``clk``-to-``aclk``
+paths. When it arrives earlier, d comes off the other two. The worst slacks
+were read in ``func`` on the ECO database of ``make signoff`` at 81f032b with
+its extracted parasitics (run record Clock pin offset):
+
+==============================  ================  ================
+check or offset                 SS                FF
+==============================  ================  ================
+``aclk`` to ``clk``, setup      41.4 (estimate)   350.9 (estimate)
+``clk`` to ``aclk``, hold       72.4              34.4
+``aclk`` to ``clk``, hold       90.6              23.7 (estimate)
+``clk`` to ``aclk``, setup      137.0             254.2
+``aclk`` later, allowed         41.4 (estimate)   34.4
+``aclk`` earlier, allowed       90.6              23.7 (estimate)
+==============================  ================  ================
+
+All figures are in ps. A figure marked as an estimate is set at an SRAM pin and
+rests on the SRAMs' typical-only view. The top must therefore deliver ``aclk``
+to its pin no more than 34 ps later and no more than 23 ps earlier than ``clk``
+to its pin, with every source of difference between the two pins counted,
+on-chip variation of the top's trees included. The earlier bound is set by the
+hold of a spur table address pin at FF. Without the SRAM pins it would be
+38.4 ps, set by the phase flop. In scan shift the hold slacks are no smaller
+and the setup slacks exceed 2,800 ps.
 
 Resets
 ------

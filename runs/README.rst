@@ -115,6 +115,7 @@ release_1_2 (1aae5ca)      4_cts           +12.9     0.0         +17.4    < 0.10
 release_1_2 (1aae5ca)      5_1_grt         +20.1     0.0         +17.1    0         n/a    21,581
 release_1_2 (1aae5ca)      6_final         -21.9     -634.5      +8.1     0         0      21,581
 release_1_2 (1aae5ca)      6_0_eco         +26.3     0.0         +16.2    0         0      21,618
+release_1_2 (81f032b)      6_0_eco         +26.3     0.0         +16.2    0         0      21,618
 =========================  ==============  ========  ==========  =======  ========  =====  ===========
 
 Records:
@@ -167,6 +168,9 @@ Records:
   release 1.2, each with its measured gain, what was dropped, the clock-pin
   slew miss and the split of clock nets that fixed it, and the sign-off of
   release 1.2.
+- ``clock_pin_offset.rst``: ``make signoff`` of 81f032b on a new machine, and
+  the worst slacks between ``clk`` and ``aclk`` that bound the offset of their
+  pins.
 - ``releases.rst``: what releases 1.0, 1.0.1, 1.1 and 1.2 hand off, the run and
   sign-off lines of each, and the targets table of release 1.0.1.
 - ``ci_timing.rst``: the minutes of ``.ci/run`` at each timed commit, and of
