@@ -87,8 +87,8 @@ module spc #(
     assign scan_out = '0;
 
     // The core takes rst_n through one register, since its 445 ps budget leaves too
-    // little of the cycle for the tree to every flop. The input register and the AXI
-    // ready signals take the port directly, so no transfer is accepted in reset.
+    // little of the cycle for the tree to every flop. The input register takes the port
+    // directly, so no pair is accepted in reset.
     always_ff @(posedge clk) begin
         core_reset_n <= rst_n;
     end
